@@ -1,0 +1,262 @@
+Specification
+=============
+
+Danangor-TAG is the tag controller of one HBM3 memory-side cache subsystem. It
+looks up every fabric request in an on-die tag store, decides hit or miss, and
+sends commands to two HBM pseudo-channel controllers per partition and to a
+DDR5 writeback queue per partition. Line data never passes through the block.
+An uncorrectable tag or data error poisons the line instead of stopping the
+machine: the poison flag and its 8-bit chunk mask follow the line to the
+requester and to DDR5, and the set is quarantined from new allocations until
+firmware clears it.
+
+The block is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C). The partition
+``tag_partition`` is hardened once and placed four times (``u_partition0`` to
+``u_partition3``). The top ``hbm_tag_ctrl`` holds the fabric ports, the
+distributor, the response merge, the error log, the registers, the memory
+BIST controller and the TAP. The ports and registers are given in the
+interface document, which this document does not repeat.
+
+Tag store
+---------
+
+A partition has 512 sets of four ways. A set is one row of a tag bank; the
+two banks (256 x 128 macros) hold the sets of even and odd parity. Row address
+is ``set[8:1]``. A way is 32 bits:
+
+=========  =====================================================
+Bits       Field
+=========  =====================================================
+[21:0]     tag
+[22]       valid
+[23]       poison
+[31:24]    SEC-DED check bits over bits [23:0]
+=========  =====================================================
+
+The code is the (72,64) Hsiao code shortened to 24 data bits: weight-3
+columns for the data bits and unit columns for the check bits. An all-zero
+way is a valid codeword and reads as an invalid way. A way with a single-bit
+error is corrected; a way with an uncorrectable error (UE) is neither a hit
+nor a victim, and keeps its raw 32 bits on every later row write, so the
+error stays visible until firmware invalidates the way.
+
+Dirty bits are kept in a 512 x 4 flop array beside the banks, so a write hit
+never writes a bank. Every bank write is a whole-row write, because the
+macros have no write mask.
+
+Partition pipeline
+------------------
+
+Counted in core-clock edges from the edge ``E`` at which a fabric port accepts
+a request, an unloaded request (empty merge buffer, credits available, no bank
+conflict) loads these registers:
+
+====  =========  =============================================================
+Edge  Level      Register loaded
+====  =========  =============================================================
+E     top        fabric port input register
+E+1   top        distributor queue (partition select)
+E+2   top        partition output register, arbitration between the two ports
+E+3   partition  request input register at the south edge
+E+4   partition  merge-buffer entry (match, link, poison merge)
+E+5   partition  issue select: bank and table address registers
+E+6   macros     tag bank and both tables read
+E+7   partition  T1: raw ways, syndromes, table compares
+E+8   partition  T2: corrected ways, four-way compare on the row as read
+E+9   partition  T3: forwarding, compare on a forwarded row, verdict
+E+10  partition  command register at the north edge, response queue, row encode
+                 into the bank write register
+E+11  macros     bank write
+====  =========  =============================================================
+
+The command is therefore on the pseudo-channel port in the cycle that starts
+at edge ``E+10``: the unloaded latency is exactly 10 cycles, against the
+architecture's bound of 11. There is no bypass of the merge buffer. The tag
+path of edges E+6 to E+9 (SRAM read, SEC-DED decode, compare, poison and
+quarantine check) has three stages and no more; T3 is the longest.
+
+Merge buffer
+~~~~~~~~~~~~
+
+The merge buffer has 24 entries (a parameter between 16 and 32). Every
+request takes an entry, and the top holds one credit per entry. In the
+insertion cycle the new line address is compared with every valid entry. A
+match links the new entry behind the youngest entry of that line, and the new
+entry takes the poison and mask of the nearest write ahead of it in that
+chain, because a full-line write replaces the line's poison. Match, link and
+poison merge complete in that one cycle, so back-to-back requests to one line
+see each other's poison.
+
+Issue select picks, each cycle, the oldest entry whose bank is free and for
+which every resource its verdict may need is reserved (a command slot, a
+response slot, a completion tracker entry, a writeback slot and an event
+slot). Oldest-first keeps the entries of one line, and of one set, in arrival
+order. A bank is busy in the cycle its write register drives it. An entry is
+freed, and its credit returned, when it issues.
+
+Forwarding
+~~~~~~~~~~
+
+Any operation that changes a row writes it two edges after its verdict. An
+operation that reads the same set up to four cycles later has read the old
+row. T3 therefore compares the set with four younger-first sources: the
+verdict register (one cycle older), the write register (two), and two history
+registers that keep the last two written rows with their set index (three and
+four). An operation five cycles younger cannot exist, because the bank was
+busy with the write in its read cycle. A forwarded row carries a per-way UE
+flag. The tables have the same forwarding of their own writes, over their
+occupancy flops as well.
+
+Verdict
+-------
+
+A lookup hits when a valid, correctable way holds its tag.
+
+Read hit
+    ``RD`` to the set's pseudo-channel, with a completion. The response is
+    sent when the completion arrives.
+
+Write hit
+    ``WR`` to the way; the dirty bit is set. The tag's poison bit is written
+    only when it changes. The line's record is updated on every poisoned write
+    (inserted or given the new mask) and cleared when a clean write replaces a
+    poisoned line. The response is sent at once.
+
+Miss in a set that is not quarantined
+    The victim is the first invalid way with no completion outstanding, else
+    the way named by the partition's round-robin pointer among the valid
+    ways with none outstanding (UE ways are never victims). A read miss sends
+    ``MISS`` and takes a tracker entry for its fill. A write miss allocates the
+    line dirty with the write's poison, sends ``WR`` and is answered at once.
+    A dirty victim sets ``cmd_evict`` and sends a writeback to ``ddr`` with its
+    poison and mask. A clean poisoned victim's record is cleared.
+
+Uncached
+    The request is served without allocation (``UNC_RD`` with a completion,
+    or ``UNC_WR`` answered at once) when the set is quarantined or every
+    allocatable way has a completion outstanding.
+
+Completion tracker
+~~~~~~~~~~~~~~~~~~
+
+Every command that wants a completion (``RD``, ``MISS``, ``UNC_RD``) takes one
+of 64 tracker entries, whose index is the command's ``cmd_tag``. An entry
+holds the requester's port and id, the set, way and tag, the poison the
+partition knew at the verdict, and an ``overwritten`` flag. A write hit or an
+allocation to a way sets ``overwritten`` on every entry of that set and way.
+A completion answers the requester with the OR of the known and the returned
+poison. A clean completion frees its entry at once. A poisoned completion
+goes through the tag pipeline as a poison update and frees its entry when its
+row is written:
+
+* for ``RD`` and ``MISS``, if the entry is not overwritten and the way is
+  valid, correctable and still holds the tag, the tag's poison bit is set and
+  the record is inserted (or its mask ORed), unless the bucket holds another
+  line;
+* in every case the set is quarantined and a ``DATA_POISON`` event is logged.
+
+A hit on a way whose fill is outstanding needs no special case: its ``RD``
+runs behind the ``MISS`` in the pseudo-channel and completes with the poison
+of the filled data.
+
+Writeback ordering
+~~~~~~~~~~~~~~~~~~
+
+A dirty victim's data is read out of HBM by the command that overwrites it
+(``cmd_evict``), which the pseudo-channel runs before the overwrite. The
+partition tracks every writeback from its verdict until ``wbc`` reports it,
+in a 16-entry writeback tracker. A ``MISS``, ``UNC_RD`` or ``UNC_WR`` waits at
+the head of its command queue while its line is in the writeback tracker, so
+DDR5 serves it only after the writeback has landed. The pseudo-channel's own
+commands are in order, so nothing waits for HBM.
+
+Poison-pending and quarantine tables
+------------------------------------
+
+Both tables are 128 x 64 register files, read for every lookup in the same
+cycle as the tag row, and indexed by the bucket ``set[6:0]``. Every set of a
+bucket and all of their ways share it, so the row read with the lookup already
+holds every record a victim can have.
+
+A poison-pending record is (local line address, chunk mask); its valid bit
+lives in 128 occupancy flops. A record is kept for every poisoned line of the
+partition while it is cached, and for a poisoned dirty line until DDR5 reports
+its writeback. It is cleared when a clean write replaces the line, when a
+clean poisoned line is evicted, or when the writeback is reported. A bucket
+holds one record.
+
+A quarantine bucket holds two slots of (valid, set index) and an overflow bit
+that quarantines all four sets of the bucket. A set is quarantined when a
+lookup finds a UE way in it or when a completion for it returns poisoned
+data. ``QCLEAR`` clears the whole bucket.
+
+Errors
+------
+
+A single-bit tag error is corrected for the lookup, the row is rewritten
+(scrub) and a ``TAG_CE`` event is logged. A UE way quarantines the set and logs
+a ``TAG_UE`` event. When no other way hits cleanly, the request is also
+poisoned with mask ``0xFF`` and, the set being quarantined, served uncached.
+
+Events go into a 4-entry queue towards the top. An event that finds the queue
+full is dropped and counted.
+
+Top
+---
+
+The distributor has a queue for each fabric port and partition (virtual output
+queues), so a port stalled on one busy partition still feeds the others.
+Each partition takes one request a cycle, chosen round-robin between the two
+ports. The response merge serves each fabric port from the four partitions
+round-robin.
+
+The error log takes events from the four partitions round-robin into a
+512-entry circular log in two 256 x 64 SRAMs, even entries in one and odd in
+the other.
+
+Registers that control the core are in the ``clk`` domain and are reached from
+``hclk`` through a four-phase handshake whose data holding register has no
+reset. The TAP's controller, instruction register and its side of its own
+handshake into ``clk`` use asynchronously reset flops, so ``trst_n`` resets
+them without ``tck``; these flops are kept out of the scan chains.
+
+Memory BIST
+~~~~~~~~~~~
+
+The BIST controller runs in ``clk`` and broadcasts one operation a cycle over
+registered buses to a collar at every macro. Each collar compares a read with
+the expected word and returns a fail bit exactly three cycles after it took
+the operation, so the controller names the failing address from a delay line
+of the addresses it sent. March C- takes 10 operations per address, about
+2,600 cycles with the pipeline. After the run, the partitions repeat their
+reset-time initialization and the log is cleared, then the ``BIST`` event is
+logged.
+
+Clocks, resets and modes
+------------------------
+
+=========  ========  ======================================================
+Clock      Period    Notes
+=========  ========  ======================================================
+``clk``    1.0 ns    core; 30 ps setup and 10 ps hold uncertainty
+``hclk``   2.5 ns    AHB-Lite, asynchronous to ``clk``
+``tck``    20 ns     TAP, asynchronous; ``jtag_tdo`` launches on the falling edge
+=========  ========  ======================================================
+
+Every flop except those of the reset synchronizers, the TAP controller and
+its crossing has a synchronous reset, because ASAP7 has no scan flop with an
+asynchronous reset. The timing modes are ``func``, ``shift`` (scan shift,
+every clock at 10 ns, ``scan_en`` and ``test_mode`` set by case analysis) and
+``bist`` (at 1.0 ns, with the collars set to BIST by case analysis).
+
+Sizes
+-----
+
+==================  ==============================  ==========================
+Level               Cells (estimate)                Macros
+==================  ==============================  ==========================
+``tag_partition``   24,000                          2 x ``fakeram_256x128``,
+                                                    2 x ``fakeregfile_128x64``
+``hbm_tag_ctrl``    14,000 of its own               2 x ``fakeram_256x64``
+whole               110,000                         18
+==================  ==============================  ==========================
