@@ -123,9 +123,12 @@ Write hit
     poisoned line. The response is sent at once.
 
 Miss in a set that is not quarantined
-    The victim is the first invalid way with no completion outstanding, else
-    the way named by the partition's round-robin pointer among the valid
-    ways with none outstanding (UE ways are never victims). A read miss sends
+    The victim is the first invalid way with no fill outstanding. Otherwise
+    it is the first valid, correctable way with no fill outstanding at or
+    after the partition's round-robin pointer, in cyclic order, and the
+    pointer moves to the way after the victim. The pointer is shared by all
+    sets, starts at way 0 and does not move when an invalid way is taken. UE
+    ways are never victims. A read miss sends
     ``MISS`` and takes a tracker entry for its fill. A write miss allocates the
     line dirty with the write's poison, sends ``WR`` and is answered at once.
     A dirty victim sets ``cmd_evict`` and sends a writeback to ``ddr`` with its
@@ -145,14 +148,17 @@ holds the requester's port and id, the set, way and tag, the poison the
 partition knew at the verdict, and an ``overwritten`` flag. A write hit or an
 allocation to a way sets ``overwritten`` on every entry of that set and way.
 A completion answers the requester with the OR of the known and the returned
-poison. A clean completion frees its entry at once. A poisoned completion
-goes through the tag pipeline as a poison update and frees its entry when its
-row is written:
+poison. The returned poison is new when it is set and either the known poison
+is clear or the returned mask has a chunk outside the known mask. A line that
+was written or filled poisoned therefore reads back poisoned without counting
+as a new error. A completion without new poison frees its entry at once. A
+completion with new poison goes through the tag pipeline as a poison update
+and frees its entry when its row is written:
 
 * for ``RD`` and ``MISS``, if the entry is not overwritten and the way is
   valid, correctable and still holds the tag, the tag's poison bit is set and
-  the record is inserted (or its mask ORed), unless the bucket holds another
-  line;
+  the line's record is inserted or given the mask of the response (known ORed
+  with returned), unless the bucket holds another line's record;
 * in every case the set is quarantined and a ``DATA_POISON`` event is logged.
 
 A hit on a way whose fill is outstanding needs no special case: its ``RD``
@@ -180,10 +186,20 @@ holds every record a victim can have.
 
 A poison-pending record is (local line address, chunk mask); its valid bit
 lives in 128 occupancy flops. A record is kept for every poisoned line of the
-partition while it is cached, and for a poisoned dirty line until DDR5 reports
-its writeback. It is cleared when a clean write replaces the line, when a
-clean poisoned line is evicted, or when the writeback is reported. A bucket
-holds one record.
+partition while it is cached, and for a poisoned dirty line that is evicted
+until DDR5 reports its writeback. It is cleared when a clean write replaces
+the line, when a clean poisoned line is evicted or invalidated, or when the
+writeback of an evicted line is reported. A flush leaves the line cached, so
+its record stays. A bucket holds one record. A poisoned line whose bucket
+holds no record of its own (empty, or another line's) reads with mask
+``0xFF``. A poisoned write inserts or replaces the record of its line when
+the bucket is empty or already holds that line; an uncached write touches no
+record.
+
+Every row write re-encodes each correctable way, so a single-bit error in any
+way of the row is scrubbed by it. ``INJECT`` inverts bits of the stored word
+of one way, and its inversions add up until the way is rewritten. Firmware
+operations never quarantine a set.
 
 A quarantine bucket holds two slots of (valid, set index) and an overflow bit
 that quarantines all four sets of the bucket. A set is quarantined when a
@@ -195,8 +211,9 @@ Errors
 
 A single-bit tag error is corrected for the lookup, the row is rewritten
 (scrub) and a ``TAG_CE`` event is logged. A UE way quarantines the set and logs
-a ``TAG_UE`` event. When no other way hits cleanly, the request is also
-poisoned with mask ``0xFF`` and, the set being quarantined, served uncached.
+a ``TAG_UE`` event. When no other way hits cleanly, a read is also poisoned
+with mask ``0xFF`` and, the set being quarantined, served uncached. A write in
+that case is served uncached with its own poison, since it replaces the line.
 
 Events go into a 4-entry queue towards the top. An event that finds the queue
 full is dropped and counted.
