@@ -1,0 +1,21 @@
+// Latch-based clock gate, replaced by ICGx1_ASAP7_75t_R in synthesis
+
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  logic enable_latched;
+
+  // Transparent while clk is low
+  always_latch begin
+    if (!clk) begin
+      enable_latched = enable | test_enable;
+    end
+  end
+
+  assign gated_clk = clk & enable_latched;
+
+endmodule
