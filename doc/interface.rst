@@ -233,7 +233,9 @@ domain returned: bit 31 ``BUSY``, 30 ``DONE``, 29 ``PASS``, 28 ``REFUSED``,
 [23:16] the fail count, [12:8] the first failing macro and [7:0] the first
 failing address (the same fields as ``BIST_STATUS``). While the core is in
 reset, or while a status request is still on its way, it captures
-``0x80000000`` (busy). In Update-DR, a shifted-in value with bit 31 set asks
+``0x80000000`` (busy). A request made while the previous one is still on its
+way (about five ``tck`` cycles) is dropped. In Update-DR, a shifted-in value
+with bit 31 set asks
 for a BIST start with the fail limit in bits [7:0], exactly as a write of
 ``BIST_CTRL`` with ``START`` set; a status request is also sent at every
 Update-DR and when ``BIST`` is loaded in Update-IR.
@@ -317,8 +319,10 @@ Port                        Dir  Width   Description
 ``bist_fail``               out  4       compare failed, per macro, fixed delay
 ==========================  ===  ======  ==============================================
 
-The partition holds 24 request credits (the merge-buffer depth), 4 credits
-for each response port and 4 event credits after reset. Macro ``k`` of
+The partition holds 24 request credits (the merge-buffer depth), 6 credits
+for each response port and 4 event credits after reset. Six response credits
+cover the five-cycle round trip of a credit, so one partition can answer one
+request a cycle on one port. Macro ``k`` of
 partition ``n`` has BIST number ``4n + k``: ``k`` = 0 tag bank 0, 1 tag bank 1,
 2 poison-pending table, 3 quarantine table. The error log's two SRAMs are
 numbers 16 (even entries) and 17 (odd entries).
@@ -372,7 +376,9 @@ Offset   Name             Type  Reset      Fields
 
 ``STATUS.IDLE`` is 1 when no request is held anywhere in the top or the
 partitions (queues, merge buffers, pipelines and command queues empty).
-``LOG_POP`` on an empty log leaves both data registers 0. The counters wrap.
+``LOG_POP`` on an empty log leaves both data registers 0. The counters wrap;
+the lost-event count saturates at 0xFFFF. ``OP`` relies on ``OP_BUSY``, which
+rises before the next AHB access can arrive.
 
 Firmware operations
 ~~~~~~~~~~~~~~~~~~~
@@ -442,11 +448,16 @@ on all 18 macros at once at the core clock: ⇕(w0) ⇑(r0,w1) ⇑(r1,w0)
 addresses from 128 up. Each read that differs from the expected word is one
 failure. The first failure names its macro and address. When the fail count
 reaches ``FAIL_LIMIT`` (non-zero), no further operation starts; operations
-already in flight complete and their failures are counted. At the end,
-``BUSY`` falls and ``DONE`` rises, with ``PASS`` when nothing failed. The
-reset-time initialization then runs in every partition and the log is cleared,
-so quarantine, records and log contents are lost; the first log entry after
-the run is the ``BIST`` event. ``INJECT`` in ``BIST_CTRL`` inverts bit 0 of
+already in flight complete and their failures are counted (up to nine after
+the one that reached the limit). At the end of the March test, ``BUSY`` falls
+and ``DONE`` rises, with ``PASS`` when nothing failed. The reset-time
+initialization then runs in every partition (``STATUS.INIT_BUSY``, about 270
+cycles) and the log is cleared, so quarantine, records and log contents are
+lost. When the initialization ends, the ``BIST`` event is logged as the first
+entry. Firmware waits for ``INIT_BUSY`` to fall before it reads the log or
+enables the cache. ``BIST_CTRL`` cannot start another run until the ``BIST``
+event is logged. A start from the TAP keeps the ``INJECT`` fields already set
+in ``BIST_CTRL``. ``INJECT`` in ``BIST_CTRL`` inverts bit 0 of
 every BIST write to ``INJECT_MACRO`` at ``INJECT_ADDR``, so that a run is seen
 to fail.
 
@@ -461,11 +472,13 @@ Resets
     low from the moment ``rst_n`` falls. After release, the partitions
     initialize (512 row writes, 256 in each bank) with the fabric ports not
     ready. Meanwhile AHB accesses to core registers get ERROR and the TAP's
-    BIST register captures busy.
+    BIST register captures busy. An AHB access to a core register that was
+    cut off by the reset is answered with ERROR and not carried out.
 
 ``hresetn`` alone
     The AHB slave resets. ``ahb_hreadyout`` is high and no access is taken
-    while ``hresetn`` is low. A register write already handed to the core
+    while ``hresetn`` is low, nor on the first two ``hclk`` edges after it
+    rises (its reset synchronizer); an access may start on the third. A register write already handed to the core
     domain is done with its own data, or dropped, and never done with reset
     data. The core keeps running.
 

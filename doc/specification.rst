@@ -89,8 +89,8 @@ see each other's poison.
 
 Issue select picks, each cycle, the oldest entry whose bank is free and for
 which every resource its verdict may need is reserved (a command slot, a
-response slot, a completion tracker entry, a writeback slot and an event
-slot). Oldest-first keeps the entries of one line, and of one set, in arrival
+response slot, a completion tracker entry and a writeback slot). Event slots
+are not reserved, so an error event can be dropped (see Errors). Oldest-first keeps the entries of one line, and of one set, in arrival
 order. A bank is busy in the cycle its write register drives it. An entry is
 freed, and its credit returned, when it issues.
 
@@ -172,8 +172,12 @@ A dirty victim's data is read out of HBM by the command that overwrites it
 (``cmd_evict``), which the pseudo-channel runs before the overwrite. The
 partition tracks every writeback from its verdict until ``wbc`` reports it,
 in a 16-entry writeback tracker. A ``MISS``, ``UNC_RD`` or ``UNC_WR`` waits at
-the head of its command queue while its line is in the writeback tracker, so
-DDR5 serves it only after the writeback has landed. The pseudo-channel's own
+the head of its command queue while a writeback of its line that was already
+outstanding at its own verdict is in the writeback tracker, so DDR5 serves it
+only after that writeback has landed. A writeback created later does not hold
+it: an ``UNC_WR`` of line X waiting for a credit, followed by a write that
+evicts a dirty X from the same set, would otherwise wait for a writeback that
+is itself queued behind it. The pseudo-channel's own
 commands are in order, so nothing waits for HBM.
 
 Poison-pending and quarantine tables

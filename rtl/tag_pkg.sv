@@ -22,7 +22,7 @@ package tag_pkg;
   localparam int unsigned PCH_CPL_SLOTS = 4;
   localparam int unsigned DDR_WB_CREDITS = 8;
   localparam int unsigned DDR_WBC_SLOTS = 4;
-  localparam int unsigned RSP_CREDITS = 4;
+  localparam int unsigned RSP_CREDITS = 6;
   localparam int unsigned EVT_CREDITS = 4;
 
   // Pseudo-channel command ops
