@@ -38,7 +38,9 @@ DDR5 writeback queue
 --------------------
 
 The queue pairs each writeback with the line data that the pseudo-channel read
-out for it, writes the line with its poison flag and mask, and reports it on
+out for it, and writes the line with the OR of the writeback's poison flag and
+mask and those stored with the data read out of HBM, so that an HBM error on
+a dirty line is not lost. It then reports the writeback on
 ``wbc`` with the line address, while it holds a completion credit. The block
 holds reads and uncached writes of that line until the report arrives, so the
 queue needs no ordering of its own between writebacks and the pseudo-channels'

@@ -98,6 +98,8 @@ Forwarding
 ~~~~~~~~~~
 
 Any operation that changes a row writes it two edges after its verdict. An
+operation that writes only a table also holds issue select for one cycle,
+so that no operation reads that table on its write edge. An
 operation that reads the same set up to four cycles later has read the old
 row. T3 therefore compares the set with four younger-first sources: the
 verdict register (one cycle older), the write register (two), and two history
@@ -153,7 +155,10 @@ is clear or the returned mask has a chunk outside the known mask. A line that
 was written or filled poisoned therefore reads back poisoned without counting
 as a new error. A completion without new poison frees its entry at once. A
 completion with new poison goes through the tag pipeline as a poison update
-and frees its entry when its row is written:
+and frees its entry when its row is written. The update reads the
+``overwritten`` flag at its own verdict, including the marks of operations
+still ahead of it in the pipeline, so a write hit that lands between the
+completion and the update is seen:
 
 * for ``RD`` and ``MISS``, if the entry is not overwritten and the way is
   valid, correctable and still holds the tag, the tag's poison bit is set and
@@ -189,16 +194,18 @@ bucket and all of their ways share it, so the row read with the lookup already
 holds every record a victim can have.
 
 A poison-pending record is (local line address, chunk mask); its valid bit
-lives in 128 occupancy flops. A record is kept for every poisoned line of the
-partition while it is cached, and for a poisoned dirty line that is evicted
-until DDR5 reports its writeback. It is cleared when a clean write replaces
+lives in 128 occupancy flops. A bucket holds one record, so a record is kept
+for a poisoned line only while its bucket has room: while the line is cached,
+and for a poisoned dirty line that is evicted until DDR5 reports its
+writeback. It is cleared when a clean write replaces
 the line, when a clean poisoned line is evicted or invalidated, or when the
 writeback of an evicted line is reported. A flush leaves the line cached, so
 its record stays. A bucket holds one record. A poisoned line whose bucket
 holds no record of its own (empty, or another line's) reads with mask
 ``0xFF``. A poisoned write inserts or replaces the record of its line when
-the bucket is empty or already holds that line; an uncached write touches no
-record.
+the bucket is empty or already holds that line. An uncached write clears its
+line's record, because DDR5 then holds the line's poison, and a later
+uncached read must not be answered with the old record's poison.
 
 Every row write re-encodes each correctable way, so a single-bit error in any
 way of the row is scrubbed by it. ``INJECT`` inverts bits of the stored word
