@@ -514,6 +514,25 @@ def known_poison(sequence):
     expect(sequence.read(line(1, 111, 0x1121)), "not quarantined again", op=tm.OP_MISS)
 
 
+def uncached_write_clears_record(sequence):
+    sequence.comment("uncached write clears the line's record")
+    target = line(1, 120, 0x1200)
+    expect(sequence.write(target, True, 0x0C), "poisoned write miss", hit=False, op=tm.OP_WR,
+           way=0)
+    expect(sequence.read(target), "read back poisoned", hit=True, poison=True, mask=0x0C)
+    sequence.firmware(tm.FW_INJECT, 1, 120, 0, (1 << 7) | (1 << 19))
+    expect(sequence.write(target), "clean write beside its own UE way", hit=False,
+           op=tm.OP_UNC_WR)
+    outcome = sequence.firmware(tm.FW_INVAL_WAY, 1, 120, 0)
+    assert not outcome.writebacks
+    expect(sequence.read(target), "clean from DDR5, no old record", hit=False, op=tm.OP_UNC_RD,
+           poison=False, mask=0)
+    sequence.firmware(tm.FW_QCLEAR, 1, 120)
+    expect(sequence.read(target), "refill clean", hit=False, op=tm.OP_MISS, way=0, poison=False,
+           mask=0)
+    expect(sequence.read(target), "hit clean", hit=True, op=tm.OP_RD, poison=False)
+
+
 def flush_all(sequence):
     sequence.comment("FLUSH_ALL of partition 0")
     poisoned = line(0, 21, 0x700)
@@ -613,6 +632,7 @@ def build():
     round_robin(sequence)
     flush_and_invalidate(sequence)
     known_poison(sequence)
+    uncached_write_clears_record(sequence)
     flush_all(sequence)
     random_traffic(sequence, random.Random(SEED), RANDOM_STEPS)
     sequence.quiet()

@@ -154,6 +154,7 @@ class Completion:
     tag: int
     known_poison: bool
     known_mask: int
+    overwritten: bool = False
 
 
 @dataclass
@@ -173,6 +174,7 @@ class Partition:
         self.pointer = 0
         self.records = {}
         self.quarantine = {}
+        self.pending = []
 
     # Tag store
     def row(self, set_index):
@@ -213,6 +215,12 @@ class Partition:
     def clear_record(self, set_index, line):
         if self.record_of(set_index, line) is not None:
             del self.records[bucket_of(set_index)]
+
+    # Completion tracker
+    def mark_overwritten(self, set_index, way_index):
+        for completion in self.pending:
+            if completion.set_index == set_index and completion.way == way_index:
+                completion.overwritten = True
 
     # Quarantine table
     def is_quarantined(self, set_index):
@@ -290,6 +298,7 @@ class Partition:
         if hit_way is not None and write:
             row[hit_way].poison = poison
             self.dirty_bits(set_index)[hit_way] = True
+            self.mark_overwritten(set_index, hit_way)
             if poison:
                 self.insert_record(set_index, line, mask)
             else:
@@ -316,8 +325,9 @@ class Partition:
         if not self.is_quarantined(set_index):
             victim = self.choose_victim(set_index)
 
-        # A write replaces the line, so it keeps its own poison beside a UE way
+        # A write replaces the line: own poison beside a UE way, and DDR5 now holds it
         if victim is None and write:
+            self.clear_record(set_index, line)
             outcome.commands.append(Command(OP_UNC_WR, line, 0, poison=poison, mask=mask))
             outcome.response = Response(hit=False)
             return None
@@ -327,6 +337,7 @@ class Partition:
             return Completion(OP_UNC_RD, set_index, None, tag, known_poison, known_mask)
 
         evict = self.evict(set_index, victim, outcome)
+        self.mark_overwritten(set_index, victim)
         if write:
             row[victim] = Way(tag=tag, valid=True, poison=poison)
             self.dirty_bits(set_index)[victim] = True
@@ -345,11 +356,11 @@ class Partition:
         outcome.commands.append(Command(OP_MISS, line, victim, evict=evict))
         return Completion(OP_MISS, set_index, victim, tag, known_poison, known_mask)
 
-    # Poison update from a completion with new poison
+    # Poison update from a completion with new poison, judged at its own verdict
     def poison_update(self, completion, mask, outcome, lines_in_flight):
         set_index = completion.set_index
         line = local_line(completion.tag, set_index)
-        if completion.op in (OP_RD, OP_MISS):
+        if completion.op in (OP_RD, OP_MISS) and not completion.overwritten:
             way = self.row(set_index)[completion.way]
             if way.usable() and way.valid and way.tag == completion.tag:
                 way.poison = True
@@ -437,6 +448,11 @@ class HbmModel:
         key = (partition, pseudo_channel(set_index), set_index, way)
         self.stored[key] = (poison, poison_mask(poison, mask))
 
+    # Old line of a way, read out for its writeback
+    def read_out(self, partition, set_index, way):
+        key = (partition, pseudo_channel(set_index), set_index, way)
+        return self.stored.get(key, (False, 0))
+
     def read(self, partition, set_index, way, line):
         key = (partition, pseudo_channel(set_index), set_index, way)
         poison, mask = self.stored.get(key, (False, 0))
@@ -485,10 +501,12 @@ class TagModel:
         outcome = Outcome()
 
         completion = partition.verdict(set_index, tag, bool(write), poison, mask, outcome)
-        self.run_commands(partition_index, set_index, outcome)
+        read_out = self.run_commands(partition_index, outcome)
         if completion is not None:
+            partition.pending.append(completion)
             self.complete(partition, completion, outcome)
-        self.report_writebacks(partition, outcome)
+            partition.pending.remove(completion)
+        self.report_writebacks(partition, outcome, read_out)
         return outcome
 
     def firmware(self, kind, partition_index, set_index=0, way=0, flip=0):
@@ -519,16 +537,23 @@ class TagModel:
                     partition.flush_way(flush_set, flush_way, False, outcome)
         else:
             raise ValueError(f"unknown firmware operation {kind}")
-        self.report_writebacks(partition, outcome)
+        read_out = self.run_commands(partition_index, outcome)
+        self.report_writebacks(partition, outcome, read_out)
         return outcome
 
     # Memory side
-    def run_commands(self, partition_index, set_index, outcome):
+    # An evicting command reads the old line out before it writes the way
+    def run_commands(self, partition_index, outcome):
+        read_out = []
         for command in outcome.commands:
+            set_index = command.line & (NUM_SETS - 1)
+            if command.evict:
+                read_out.append(self.hbm.read_out(partition_index, set_index, command.way))
             if command.op == OP_WR:
                 self.hbm.write(partition_index, set_index, command.way, command.poison, command.mask)
             elif command.op == OP_UNC_WR:
                 self.ddr.write(partition_index, command.line, command.poison, command.mask)
+        return read_out
 
     def complete(self, partition, completion, outcome):
         line = local_line(completion.tag, completion.set_index)
@@ -550,7 +575,11 @@ class TagModel:
             lines_in_flight = {writeback.line for writeback in outcome.writebacks}
             partition.poison_update(completion, mask, outcome, lines_in_flight)
 
-    def report_writebacks(self, partition, outcome):
-        for writeback in outcome.writebacks:
-            self.ddr.write(partition.index, writeback.line, writeback.poison, writeback.mask)
+    # DDR5 takes the writeback's poison ORed with that of the data read out
+    def report_writebacks(self, partition, outcome, read_out):
+        assert len(read_out) == len(outcome.writebacks)
+        for writeback, (data_poison, data_mask) in zip(outcome.writebacks, read_out):
+            poison = writeback.poison or data_poison
+            mask = poison_mask(writeback.poison, writeback.mask) | data_mask
+            self.ddr.write(partition.index, writeback.line, poison, mask)
             partition.writeback_reported(writeback)

@@ -240,6 +240,57 @@ class PoisonTest(ModelCase):
         self.assertNotIn(70, partition.records)
         self.assertTrue(partition.is_quarantined(70))
 
+    # The write hit lands between the completion and its update
+    def test_poison_update_skips_overwritten_entry(self):
+        partition = self.partition()
+        line = (0, 71, 0xC10)
+        self.read(*line)
+        outcome = tm.Outcome()
+        completion = partition.verdict(71, 0xC10, False, False, 0, outcome)
+        partition.pending.append(completion)
+        partition.verdict(71, 0xC10, True, False, 0, outcome)
+        self.assertTrue(completion.overwritten)
+        partition.poison_update(completion, 0x01, outcome, set())
+        self.assertFalse(partition.row(71)[0].poison)
+        self.assertNotIn(71, partition.records)
+        self.assertTrue(partition.is_quarantined(71))
+
+    def test_uncached_write_clears_record(self):
+        partition = self.partition(1)
+        line = (1, 120, 0x1200)
+        self.write(*line, True, 0x0C)
+        self.model.firmware(tm.FW_INJECT, 1, 120, 0, 0b11)
+        outcome = self.write(*line)
+        self.assertCommand(outcome, tm.OP_UNC_WR)
+        self.assertNotIn(120, partition.records)
+        self.model.firmware(tm.FW_INVAL_WAY, 1, 120, 0)
+        outcome = self.read(*line)
+        self.assertCommand(outcome, tm.OP_UNC_RD)
+        self.assertResponse(outcome, hit=False)
+        self.model.firmware(tm.FW_QCLEAR, 1, 120)
+        outcome = self.read(*line)
+        self.assertCommand(outcome, tm.OP_MISS, way=0)
+        self.assertResponse(outcome, hit=False)
+
+    def test_uncached_write_keeps_record_of_other_line(self):
+        partition = self.partition(1)
+        self.write(1, 121, 0x1210, True, 0x0C)
+        partition.quarantine_set(121)
+        outcome = self.write(1, 121, 0x1211, True, 0x30)
+        self.assertCommand(outcome, tm.OP_UNC_WR)
+        self.assertEqual(partition.records[121], tm.Record(tm.local_line(0x1210, 121), 0x0C))
+
+    # The partition does not see an error in the stored data of a dirty line
+    def test_ddr_takes_poison_of_data_read_out(self):
+        line = (0, 12, 0x450)
+        self.write(*line)
+        self.model.hbm.write(0, 12, 0, True, 0x10)
+        self.fill_set(0, 12, (0x451, 0x452, 0x453))
+        eviction = self.read(0, 12, 0x454)
+        self.assertEqual(eviction.writebacks, [tm.Writeback(local(line), False, 0)])
+        self.assertEqual(self.model.ddr.read(0, local(line)), (True, 0x10))
+        self.assertResponse(self.read(*line), hit=False, poison=True, mask=0x10)
+
     def test_poisoned_fill_racing_writeback_is_unsettled(self):
         self.write(0, 80, 0xD00, True, 0x01)
         self.fill_set(0, 80, (0xD01, 0xD02, 0xD03))
