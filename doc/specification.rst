@@ -101,10 +101,11 @@ Any operation that changes a row writes it two edges after its verdict. An
 operation that writes only a table also holds issue select for one cycle,
 so that no operation reads that table on its write edge. An
 operation that reads the same set up to four cycles later has read the old
-row. T3 therefore compares the set with four younger-first sources: the
-verdict register (one cycle older), the write register (two), and two history
-registers that keep the last two written rows with their set index (three and
-four). An operation five cycles younger cannot exist, because the bank was
+row. Four older operations can therefore hold a newer row. Those two to four
+cycles older are already in the write register and the history register
+when an operation is in T2, so T2 replaces its row with the youngest of them
+that matches its set; T3 then compares the set with the verdict register (one
+cycle older) and redoes the compare on a forwarded row. An operation five cycles younger cannot exist, because the bank was
 busy with the write in its read cycle. A forwarded row carries a per-way UE
 flag. The tables have the same forwarding of their own writes, over their
 occupancy flops as well.

@@ -67,6 +67,7 @@ module completion_input
   logic [1:0]                 queue_empty;
   logic [1:0]                 pop;
   logic                       prefer_pch1_q;
+  logic                       new_poison;
   logic                       select_pch1;
   logic                       accept;
 
@@ -158,7 +159,10 @@ module completion_input
   assign response_poison = answer_poison | stage_poison_q;
   assign response_mask = answer_mask | (stage_poison_q ? stage_mask_q : '0);
 
-  assign clean_free_valid = stage_valid_q & ~stage_poison_q;
+  // Only poison that the partition did not know is an error of its own
+  assign new_poison = stage_poison_q & (~answer_poison | (|(stage_mask_q & ~answer_mask)));
+
+  assign clean_free_valid = stage_valid_q & ~new_poison;
   assign clean_free_index = stage_tag_q;
 
   // Poison updates waiting for the tag pipeline
@@ -168,8 +172,8 @@ module completion_input
   ) u_update_queue (
     .clk      (clk),
     .rst_n    (rst_n),
-    .push     (stage_valid_q & stage_poison_q),
-    .push_data({stage_tag_q, stage_mask_q, answer_set, answer_way, answer_tag, answer_kind}),
+    .push     (stage_valid_q & new_poison),
+    .push_data({stage_tag_q, response_mask, answer_set, answer_way, answer_tag, answer_kind}),
     .pop      (update_taken),
     .pop_data ({update_index, update_mask, update_set, update_way, update_tag, update_kind}),
     .full     (),
