@@ -97,9 +97,10 @@ freed, and its credit returned, when it issues.
 Forwarding
 ~~~~~~~~~~
 
-Any operation that changes a row writes it two edges after its verdict. An
-operation that writes only a table also holds issue select for one cycle,
-so that no operation reads that table on its write edge. An
+Any operation that changes a row writes it two edges after its verdict. The
+tables are written one edge earlier (E+10), so a table-only write needs no
+hold: the one operation that reads a table on its write edge, issued four
+cycles later, takes the new contents from the history register in T2. An
 operation that reads the same set up to four cycles later has read the old
 row. Four older operations can therefore hold a newer row. Those two to four
 cycles older are already in the write register and the history register

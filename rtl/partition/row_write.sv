@@ -75,6 +75,8 @@ module row_write
 
   logic                      wr_valid_q;
   logic [SET_BITS-1:0]       wr_set_q;
+  logic                      wr_mark_q;
+  logic [1:0]                wr_mark_way_q;
   logic [NUM_WAYS-1:0][31:0] wr_word_q;
   logic [NUM_WAYS-1:0]       wr_ue_q;
   logic [NUM_WAYS-1:0]       wr_ce_q;
@@ -85,6 +87,8 @@ module row_write
 
   logic                      hist_valid_q;
   logic [SET_BITS-1:0]       hist_set_q;
+  logic                      hist_mark_q;
+  logic [1:0]                hist_mark_way_q;
   logic [NUM_WAYS-1:0][31:0] hist_word_q;
   logic [NUM_WAYS-1:0]       hist_ue_q;
   logic [NUM_WAYS-1:0]       hist_ce_q;
@@ -116,6 +120,8 @@ module row_write
 
   always_ff @(posedge wr_clk) begin
     wr_set_q <= vd_state.set;
+    wr_mark_q <= vd_state.mark;
+    wr_mark_way_q <= vd_state.mark_way;
     wr_word_q <= init_busy ? '0 : encoded;
     wr_ue_q <= vd_state.ue;
     wr_ce_q <= vd_state.ce;
@@ -135,6 +141,8 @@ module row_write
 
   always_ff @(posedge hist_clk) begin
     hist_set_q <= wr_set_q;
+    hist_mark_q <= wr_mark_q;
+    hist_mark_way_q <= wr_mark_way_q;
     hist_word_q <= wr_word_q;
     hist_ue_q <= wr_ue_q;
     hist_ce_q <= wr_ce_q;
@@ -145,6 +153,8 @@ module row_write
 
   assign wr_state.valid = wr_valid_q;
   assign wr_state.set = wr_set_q;
+  assign wr_state.mark = wr_mark_q;
+  assign wr_state.mark_way = wr_mark_way_q;
   assign wr_state.word = wr_word_q;
   assign wr_state.ue = wr_ue_q;
   assign wr_state.ce = wr_ce_q;
@@ -154,6 +164,8 @@ module row_write
 
   assign hist_state.valid = hist_valid_q;
   assign hist_state.set = hist_set_q;
+  assign hist_state.mark = hist_mark_q;
+  assign hist_state.mark_way = hist_mark_way_q;
   assign hist_state.word = hist_word_q;
   assign hist_state.ue = hist_ue_q;
   assign hist_state.ce = hist_ce_q;

@@ -48,10 +48,14 @@ package tag_core_pkg;
   // A set, its dirty bits and its two table buckets as one operation left
   // them. Way words hold corrected data, or the raw word of a UE way. A
   // way's ce flag marks a single-bit error still stored in the bank, which
-  // the next operation that scrubs will rewrite and log.
+  // the next operation that scrubs will rewrite and log. The mark names the
+  // way a write hit or allocation gave a new line, which a poison update
+  // behind it must treat as overwritten.
   typedef struct packed {
     logic                     valid;
     logic [SET_BITS-1:0]      set;
+    logic                     mark;
+    logic [1:0]               mark_way;
     logic [NUM_WAYS-1:0][31:0] word;
     logic [NUM_WAYS-1:0]      ue;
     logic [NUM_WAYS-1:0]      ce;

@@ -4,6 +4,8 @@
 // known one cycle ahead of T3 (distances 2 to 4: the verdict register, the
 // write register and the history register). It compares the tag with the
 // row and precomputes everything T3 needs, except the distance-1 source.
+// Both stages also collect the overwrite marks of the operations ahead of a
+// poison update that its tracker flag cannot have seen yet.
 
 module tag_lookup
   import tag_pkg::*;
@@ -109,6 +111,12 @@ module tag_lookup
 
   assign rd_cleared = clear_valid & (clear_bucket == rd_set[BUCKET_BITS-1:0]) & read_pinned;
 
+  // Overwrite mark at distance 5, from the history register
+  logic rd_marked;
+
+  assign rd_marked = hist_state.valid & hist_state.mark & (hist_state.set == rd_set) &
+                     (hist_state.mark_way == rd_op_q.way);
+
   clock_gate u_t1_gate (
     .clk         (clk),
     .enable      (rd_valid_q),
@@ -118,6 +126,7 @@ module tag_lookup
 
   always_ff @(posedge t1_clk) begin
     t1_op_q <= rd_op_q;
+    t1_op_q.overwritten <= rd_op_q.overwritten | rd_marked;
     for (int w = 0; w < NUM_WAYS; w++) begin
       t1_word_q[w] <= rd_row[32*w +: 32];
       t1_syndrome_q[w] <= rd_check[w] ^ rd_row[32*w+24 +: 8];
@@ -273,6 +282,13 @@ module tag_lookup
     end
   end
 
+  // Overwrite marks at distances 2 to 4
+  logic marked;
+
+  assign marked = (vd_set_match & vd_state.mark & (vd_state.mark_way == t1_op_q.way)) |
+                  (wr_set_match & wr_state.mark & (wr_state.mark_way == t1_op_q.way)) |
+                  (hist_set_match & hist_state.mark & (hist_state.mark_way == t1_op_q.way));
+
   assign d1_set = t2_valid_q & (t2_op_q.line[SET_BITS-1:0] == set);
   assign d1_bucket = t2_valid_q & (t2_op_q.line[BUCKET_BITS-1:0] == bucket);
 
@@ -285,6 +301,7 @@ module tag_lookup
 
   always_ff @(posedge t2_clk) begin
     t2_op_q <= t1_op_q;
+    t2_op_q.overwritten <= t1_op_q.overwritten | marked;
     t2_word_q <= row_word;
     t2_ue_q <= row_ue;
     t2_ce_q <= row_ce;

@@ -326,14 +326,18 @@ module tag_verdict
   assign write_hit = lookup_hit & op.write;
   assign write_poison = op.poison;
 
-  // Special operations on one way
+  // Special operations on one way. A poison update's tracker flag misses
+  // the marks of the five operations issued just ahead of it. T1 and T2 have
+  // added those of distances 2 to 5, and the distance-1 mark is added here.
+  logic                overwritten;
   logic                poison_applies;
   logic                op_way_valid;
   logic                op_way_dirty;
   logic                firmware_evict;
   logic [TAG_BITS-1:0] op_way_tag;
 
-  assign poison_applies = is_poison_upd & (op.cpl_kind != CK_UNC) & ~op.overwritten & hit[op.way];
+  assign overwritten = op.overwritten | (t2_d1_set & vd_ovw_valid_q & (vd_cmd_way_q == op.way));
+  assign poison_applies = is_poison_upd & (op.cpl_kind != CK_UNC) & ~overwritten & hit[op.way];
   assign op_way_valid = way_valid[op.way] & ~ue[op.way];
   assign op_way_dirty = dirty[op.way];
   assign op_way_tag = way_tag[op.way];
@@ -404,6 +408,12 @@ module tag_verdict
         flag_write = 1'b1;
       end
     end else if (lookup_alloc && line_record) begin
+      new_record.pinned = 1'b0;
+      flag_write = 1'b1;
+    end else if (lookup_uncached && op.write && line_record) begin
+      // DDR5 now holds the line's poison, so a later uncached read must not
+      // take the old mask
+      new_record.occupied = 1'b0;
       new_record.pinned = 1'b0;
       flag_write = 1'b1;
     end else if (lookup_alloc && victim_record && victim_dirty) begin
@@ -624,6 +634,8 @@ module tag_verdict
 
   assign vd_state.valid = vd_valid_q;
   assign vd_state.set = vd_set_q;
+  assign vd_state.mark = vd_ovw_valid_q;
+  assign vd_state.mark_way = vd_cmd_way_q;
   assign vd_state.word = vd_word_q;
   assign vd_state.ue = vd_ue_q;
   assign vd_state.ce = vd_ce_q;

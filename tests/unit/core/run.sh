@@ -1,7 +1,7 @@
 #!/bin/sh
 # Builds the tag core bench with Verilator and runs its tests, at the
 # package's merge-buffer depth and at depths 16 and 32. Exits non-zero when a
-# run fails or does not print PASS.
+# run fails or does not print PASS, or when a depth run never fills the buffer.
 set -e
 cd "$(dirname "$0")/../../.."
 out=build/unit_core/sim
@@ -68,6 +68,10 @@ for depth in 16 32; do
   sed "s/MB_DEPTH = [0-9]*;/MB_DEPTH = $depth;/" rtl/tag_pkg.sv > "$out/depth$depth/tag_pkg.sv"
   build "depth$depth" "$out/depth$depth/tag_pkg.sv"
   run "depth$depth" +test=directed
-  run "depth$depth" +test=random +seed=4
+  run "depth$depth" +test=random +seed=5
+  if ! grep -q "peak entries $depth\$" "$out/depth$depth/test-random_seed-5.log"; then
+    echo "FAIL depth$depth: the merge buffer never filled"
+    status=1
+  fi
 done
 exit $status

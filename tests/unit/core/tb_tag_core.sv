@@ -192,6 +192,7 @@ module tb_tag_core;
   int    counted_pins = 0;
   int    counted_clears = 0;
   int    counted_forwards = 0;
+  int    counted_late_marks = 0;
   int    peak_entries = 0;
   int    shortest_latency = 1000;
 
@@ -312,6 +313,7 @@ module tb_tag_core;
   logic [1:0]           t_way [64];
   logic [TAG_BITS-1:0]  t_tag [64];
   logic                 t_overwritten [64];
+  logic                 m_overwritten [64];
   logic                 t_waiting [64];
   int                   t_due [64];
   int                   t_alloc_edge [64];
@@ -334,13 +336,13 @@ module tb_tag_core;
     logic [21:0] tag;
     logic [1:0]  cpl_kind;
     logic [7:0]  mask;
-    logic        overwritten;
     logic [5:0]  trk_idx;
     logic [31:0] flip;
   } special_t;
 
   special_t             sp_queue [$];
   special_t             sp_issued [$];
+  logic                 sp_issued_overwritten [$];
 
   // Busy ways answer, as the periphery's tracker gives it
   always_comb begin
@@ -405,11 +407,16 @@ module tb_tag_core;
   // Reference verdict and check, one operation
   logic [1:0] expect_way_last;
   logic [2:0] expect_op_last;
+  int         last_mark_edge = -100;
+  int         last_special_edge = -100;
+  int         update_mark_distance;
+  int         lookup_special_distance;
 
   task automatic check_verdict(input int edge_number);
     bit         is_lookup;
     int         n;
     special_t   op;
+    logic       issued_overwritten;
     logic [LINE_BITS-1:0] line;
     logic [8:0] set;
     logic [6:0] bucket;
@@ -538,6 +545,7 @@ module tb_tag_core;
         return;
       end
       op = sp_issued.pop_front();
+      issued_overwritten = sp_issued_overwritten.pop_front();
       line = {op.tag, op.set};
     end
 
@@ -546,6 +554,12 @@ module tb_tag_core;
     set_high = set[8:7];
     tag = line[30:9];
     key = line[30:7];
+
+    if (is_lookup) begin
+      lookup_special_distance = edge_number - last_special_edge;
+    end else begin
+      last_special_edge = edge_number;
+    end
 
     // Row as stored, decoded
     any_ce = 1'b0;
@@ -723,6 +737,9 @@ module tb_tag_core;
         end
       end else if (lk_alloc && line_record) begin
         m_pinned[bucket] = 1'b0;
+      end else if (lk_unc && write && line_record) begin
+        m_occupied[bucket] = 1'b0;
+        m_pinned[bucket] = 1'b0;
       end else if (lk_alloc && victim_record && victim_dirty) begin
         counted_pins++;
         m_pinned[bucket] = 1'b1;
@@ -740,7 +757,11 @@ module tb_tag_core;
       case (op.kind)
         SP_POISON_UPD: begin
           counted_poison_updates++;
-          poison_applies = (op.cpl_kind != CK_UNC) && !op.overwritten && hit[op.way];
+          update_mark_distance = edge_number - last_mark_edge;
+          if (m_overwritten[op.trk_idx] && !issued_overwritten) begin
+            counted_late_marks++;
+          end
+          poison_applies = (op.cpl_kind != CK_UNC) && !m_overwritten[op.trk_idx] && hit[op.way];
           if (poison_applies) begin
             if (!data[op.way][23]) begin
               row_changed = 1'b1;
@@ -845,6 +866,16 @@ module tb_tag_core;
       end
     end
 
+    // Overwrite marks reach every entry allocated before this verdict
+    if (e_ovw) begin
+      last_mark_edge = edge_number;
+      for (int i = 0; i < 64; i++) begin
+        if (t_valid[i] && (t_set[i] == set) && (t_way[i] == e_cmd_way)) begin
+          m_overwritten[i] = 1'b1;
+        end
+      end
+    end
+
     // Compare
     if (vd_cmd_valid !== e_cmd_valid) begin
       fail($sformatf("cmd_valid %0b, expected %0b (line %h)", vd_cmd_valid, e_cmd_valid, line));
@@ -933,6 +964,7 @@ module tb_tag_core;
   int   writeback_delay = -1;
   int   last_writeback_cycle = 0;
   logic sp_taken = 1'b0;
+  logic sp_taken_overwritten = 1'b0;
   logic pending_alloc = 1'b0;
   logic [1:0] pending_kind;
   logic [SET_BITS-1:0] pending_set;
@@ -941,6 +973,9 @@ module tb_tag_core;
   int   pending_edge;
   logic pending_free = 1'b0;
   logic [5:0] pending_free_idx;
+  logic pending_mark = 1'b0;
+  logic [SET_BITS-1:0] pending_mark_set;
+  logic [1:0] pending_mark_way;
 
   always @(negedge clk) begin
     if (rst_n) begin
@@ -958,9 +993,19 @@ module tb_tag_core;
       // Special operation taken at the edge just passed
       if (sp_taken) begin
         sp_issued.push_back(sp_queue.pop_front());
+        sp_issued_overwritten.push_back(sp_taken_overwritten);
       end
 
-      // Tracker writes of the previous verdict
+      // Tracker writes of the previous verdict, its overwrite mark before its
+      // new entry
+      if (pending_mark) begin
+        for (int i = 0; i < 64; i++) begin
+          if (t_valid[i] && (t_set[i] == pending_mark_set) && (t_way[i] == pending_mark_way)) begin
+            t_overwritten[i] = 1'b1;
+          end
+        end
+        pending_mark = 1'b0;
+      end
       if (pending_alloc) begin
         int slot;
         slot = -1;
@@ -978,6 +1023,7 @@ module tb_tag_core;
           t_way[slot] = pending_way;
           t_tag[slot] = pending_tag;
           t_overwritten[slot] = 1'b0;
+          m_overwritten[slot] = 1'b0;
           t_waiting[slot] = 1'b0;
           t_due[slot] = cycle + fill_delay_min + $urandom_range(0, fill_delay_span);
           t_alloc_edge[slot] = pending_edge;
@@ -995,16 +1041,13 @@ module tb_tag_core;
       if (vd_valid) begin
         verdicts++;
         check_verdict(cycle);
-        // Overwrite marks before the new entry
-        if (vd_ovw_valid) begin
-          for (int i = 0; i < 64; i++) begin
-            if (t_valid[i] && (t_set[i] == vd_ovw_set) && (t_way[i] == vd_ovw_way)) begin
-              t_overwritten[i] = 1'b1;
-            end
-          end
-        end
         // The periphery writes its tracker at the edge after the verdict
         // register, so these become visible one cycle later
+        if (vd_ovw_valid) begin
+          pending_mark = 1'b1;
+          pending_mark_set = vd_ovw_set;
+          pending_mark_way = vd_ovw_way;
+        end
         if (vd_cmd_valid && vd_cmd_cpl) begin
           pending_alloc = 1'b1;
           pending_kind = vd_trk_kind;
@@ -1037,7 +1080,6 @@ module tb_tag_core;
             update.tag = t_tag[i];
             update.cpl_kind = t_kind[i];
             update.mask = 8'(1 << $urandom_range(0, 7));
-            update.overwritten = t_overwritten[i];
             update.trk_idx = 6'(i);
             update.flip = '0;
             t_waiting[i] = 1'b1;
@@ -1075,7 +1117,7 @@ module tb_tag_core;
         sp_tag = sp_queue[0].tag;
         sp_cpl_kind = sp_queue[0].cpl_kind;
         sp_mask = sp_queue[0].mask;
-        sp_overwritten = sp_queue[0].overwritten;
+        sp_overwritten = t_overwritten[sp_queue[0].trk_idx];
         sp_trk_idx = sp_queue[0].trk_idx;
         sp_flip = sp_queue[0].flip;
       end
@@ -1084,8 +1126,24 @@ module tb_tag_core;
     end
   end
 
+  // Lookups that read a table at the edge it is written
+  int table_collisions_quarantine = 0;
+  int table_collisions_record = 0;
+
+  always @(posedge clk) begin
+    if (dut.u_quarantine_table.read_en && dut.u_quarantine_table.write_en &&
+        (dut.u_quarantine_table.read_addr == dut.u_quarantine_table.write_addr)) begin
+      table_collisions_quarantine <= table_collisions_quarantine + 1;
+    end
+    if (dut.u_poison_table.read_en && dut.u_poison_table.write_en &&
+        (dut.u_poison_table.read_addr == dut.u_poison_table.write_addr)) begin
+      table_collisions_record <= table_collisions_record + 1;
+    end
+  end
+
   always @(posedge clk) begin
     sp_taken <= sp_valid & sp_ready;
+    sp_taken_overwritten <= sp_overwritten;
   end
 
   // Directed flows
@@ -1117,6 +1175,204 @@ module tb_tag_core;
       fail($sformatf("%s: last verdict op %0d way %0d, wanted op %0d way %0d", what, expect_op_last,
                      expect_way_last, op, way));
     end
+  endtask
+
+  // Drain the pipeline but leave tracker entries outstanding
+  task automatic wait_core();
+    int guard;
+    guard = 0;
+    while (!(core_idle && (credits == MB_DEPTH) && (sp_queue.size() == 0) && !pending_alloc &&
+             !pending_mark) && (guard < 5000)) begin
+      @(negedge clk);
+      guard++;
+    end
+    if (guard == 5000) begin
+      fail("pipeline drain timed out");
+    end
+    idle(4);
+  endtask
+
+  function automatic special_t special(input logic [2:0] kind, input int set, input int way);
+    special_t op;
+    op = '{kind: kind, set: 9'(set), way: 2'(way), tag: '0, cpl_kind: '0, mask: '0, trk_idx: '0,
+           flip: '0};
+    return op;
+  endfunction
+
+  // An uncached write clears the record of its own line, and leaves the
+  // record of another line in the bucket
+  task automatic uncached_write_record();
+    special_t op;
+
+    send_request(line_of(3, 140), 1'b1, 1'b1, 8'h0C);
+    wait_drain();
+    expect_last("poisoned write miss", OP_WR, 0);
+    op = special(SP_INJECT, 140, 0);
+    op.flip = 32'h0008_0080;
+    queue_special(op);
+    wait_drain();
+    send_request(line_of(3, 140), 1'b1, 1'b0, 8'd0);
+    wait_drain();
+    expect_last("clean write beside its own UE way", OP_UNC_WR, -1);
+    queue_special(special(SP_INVAL_WAY, 140, 0));
+    wait_drain();
+    send_request(line_of(3, 140), 1'b0, 1'b0, 8'd0);
+    wait_drain();
+    expect_last("read of the line the uncached write cleared", OP_UNC_RD, -1);
+
+    queue_special(special(SP_QCLEAR, 140, 0));
+    wait_drain();
+    send_request(line_of(4, 12), 1'b1, 1'b1, 8'h30);
+    wait_drain();
+    expect_last("poisoned write of another line of the bucket", OP_WR, 0);
+    op = special(SP_INJECT, 140, 0);
+    op.flip = 32'h0000_0003;
+    queue_special(op);
+    wait_drain();
+    send_request(line_of(3, 140), 1'b1, 1'b0, 8'd0);
+    wait_drain();
+    expect_last("uncached write beside another line's record", OP_UNC_WR, -1);
+    send_request(line_of(4, 12), 1'b0, 1'b0, 8'd0);
+    wait_drain();
+    expect_last("read of the line that keeps its record", OP_RD, 0);
+  endtask
+
+  // Operations that write only a table, followed by a lookup of the same
+  // bucket at distances 1 to 7. The lookup at distance 4 reads the table
+  // macro at the edge the table is written, and must still see the write.
+  task automatic table_write_edge();
+    special_t op;
+    bit       seen_quarantine [8];
+    bit       seen_release [8];
+    bit       seen_record [8];
+    int       quarantine_collisions;
+    int       record_collisions;
+
+    for (int d = 0; d < 8; d++) begin
+      seen_quarantine[d] = 1'b0;
+      seen_release[d] = 1'b0;
+      seen_record[d] = 1'b0;
+    end
+
+    // Quarantine from an uncached completion, and QCLEAR
+    quarantine_collisions = table_collisions_quarantine;
+    for (int k = 0; k < 7; k++) begin
+      op = special(SP_POISON_UPD, 160, 0);
+      op.tag = 22'(50 + k);
+      op.cpl_kind = CK_UNC;
+      op.mask = 8'h01;
+      op.trk_idx = 6'd63;
+      queue_special(op);
+      idle(k);
+      send_request(line_of(50 + k, 160), 1'b0, 1'b0, 8'd0);
+      wait_drain();
+      expect_last("read behind a quarantine", OP_UNC_RD, -1);
+      if ((lookup_special_distance >= 1) && (lookup_special_distance <= 7)) begin
+        seen_quarantine[lookup_special_distance] = 1'b1;
+      end
+
+      queue_special(special(SP_QCLEAR, 160, 0));
+      idle(k);
+      send_request(line_of(60 + k, 160), 1'b0, 1'b0, 8'd0);
+      wait_drain();
+      expect_last("read behind a QCLEAR", OP_MISS, -1);
+      if ((lookup_special_distance >= 1) && (lookup_special_distance <= 7)) begin
+        seen_release[lookup_special_distance] = 1'b1;
+      end
+    end
+    quarantine_collisions = table_collisions_quarantine - quarantine_collisions;
+
+    // A poison update of a way already poisoned writes only the record
+    send_request(line_of(70, 161), 1'b1, 1'b1, 8'h01);
+    wait_drain();
+    record_collisions = table_collisions_record;
+    for (int k = 0; k < 7; k++) begin
+      op = special(SP_POISON_UPD, 161, 0);
+      op.tag = 22'd70;
+      op.cpl_kind = CK_RD;
+      op.mask = 8'(8'h80 | (1 << k));
+      op.trk_idx = 6'd62;
+      queue_special(op);
+      idle(k);
+      send_request(line_of(70, 161), 1'b0, 1'b0, 8'd0);
+      wait_drain();
+      expect_last("read behind a record update", OP_RD, 0);
+      if ((lookup_special_distance >= 1) && (lookup_special_distance <= 7)) begin
+        seen_record[lookup_special_distance] = 1'b1;
+      end
+    end
+    record_collisions = table_collisions_record - record_collisions;
+
+    for (int d = 1; d <= 6; d++) begin
+      if (!seen_quarantine[d] || !seen_release[d] || !seen_record[d]) begin
+        fail($sformatf("no lookup at distance %0d behind a table-only write", d));
+      end
+    end
+    if ((quarantine_collisions == 0) || (record_collisions == 0)) begin
+      fail("no lookup read a table at the edge it was written");
+    end
+  endtask
+
+  // A write hit to the way of a poison update, issued 0 to 7 cycles ahead of
+  // it. The tracker flag the update is issued with misses the marks of the
+  // last five cycles, and the update must still leave the way clean.
+  task automatic late_overwrite();
+    special_t op;
+    bit       seen [8];
+    int       newest;
+
+    for (int d = 0; d < 8; d++) begin
+      seen[d] = 1'b0;
+    end
+    send_request(line_of(9, 170), 1'b1, 1'b0, 8'd0);
+    wait_drain();
+    fill_delay_min = 100000;
+    for (int k = 0; k < 8; k++) begin
+      send_request(line_of(9, 170), 1'b0, 1'b0, 8'd0);
+      wait_core();
+      expect_last("read hit that waits for its completion", OP_RD, 0);
+      newest = -1;
+      for (int i = 0; i < 64; i++) begin
+        if (t_valid[i] && !t_waiting[i] && (t_set[i] == 9'd170) &&
+            ((newest < 0) || (t_alloc_edge[i] > t_alloc_edge[newest]))) begin
+          newest = i;
+        end
+      end
+      if (newest < 0) begin
+        fail("no tracker entry for the read hit");
+        break;
+      end
+      t_waiting[newest] = 1'b1;
+      op = special(SP_POISON_UPD, 170, 0);
+      op.tag = 22'd9;
+      op.cpl_kind = CK_RD;
+      op.mask = 8'h04;
+      op.trk_idx = 6'(newest);
+      send_request(line_of(9, 170), 1'b1, 1'b0, 8'd0);
+      idle(k);
+      queue_special(op);
+      wait_core();
+      if ((update_mark_distance >= 1) && (update_mark_distance <= 7)) begin
+        seen[update_mark_distance] = 1'b1;
+      end
+      send_request(line_of(9, 170), 1'b0, 1'b0, 8'd0);
+      wait_core();
+      expect_last("read after a poison update and a write hit", OP_RD, 0);
+    end
+    for (int d = 1; d <= 6; d++) begin
+      if (!seen[d]) begin
+        fail($sformatf("no poison update %0d cycles behind a write hit", d));
+      end
+    end
+
+    // Let the reads left waiting complete
+    fill_delay_min = 20;
+    for (int i = 0; i < 64; i++) begin
+      if (t_valid[i] && !t_waiting[i]) begin
+        t_due[i] = cycle;
+      end
+    end
+    wait_drain();
   endtask
 
   task automatic directed();
@@ -1201,7 +1457,7 @@ module tb_tag_core;
         send_request(line_of(1, bucket), 1'b1, 1'b1, 8'h11);
         wait_drain();
         op = '{kind: SP_INVAL_WAY, set: 9'(bucket), way: 2'd0, tag: '0, cpl_kind: '0, mask: '0,
-               overwritten: 1'b0, trk_idx: '0, flip: '0};
+               trk_idx: '0, flip: '0};
         queue_special(op);
         target = cycle + 50;
         while ((last_writeback_cycle < cycle - 3) && (cycle < target)) begin
@@ -1236,7 +1492,7 @@ module tb_tag_core;
 
     // Single-bit error: corrected, scrubbed and logged
     op = '{kind: SP_INJECT, set: 9'd3, way: 2'd1, tag: '0, cpl_kind: '0, mask: '0,
-           overwritten: 1'b0, trk_idx: '0, flip: 32'h0000_0100};
+           trk_idx: '0, flip: 32'h0000_0100};
     queue_special(op);
     wait_drain();
     send_request(line_of(6, 3), 1'b0, 1'b0, 8'd0);
@@ -1259,7 +1515,7 @@ module tb_tag_core;
 
     // Flush, invalidate and release
     op = '{kind: SP_FLUSH_WAY, set: 9'd3, way: 2'd3, tag: '0, cpl_kind: '0, mask: '0,
-           overwritten: 1'b0, trk_idx: '0, flip: '0};
+           trk_idx: '0, flip: '0};
     queue_special(op);
     op.kind = SP_INVAL_WAY;
     op.way = 2'd2;
@@ -1273,7 +1529,7 @@ module tb_tag_core;
 
     // Two injections into one way add up to an uncorrectable error
     op = '{kind: SP_INJECT, set: 9'd20, way: 2'd0, tag: '0, cpl_kind: '0, mask: '0,
-           overwritten: 1'b0, trk_idx: '0, flip: 32'h0000_0020};
+           trk_idx: '0, flip: 32'h0000_0020};
     queue_special(op);
     op.flip = 32'h0000_0200;
     queue_special(op);
@@ -1290,7 +1546,7 @@ module tb_tag_core;
     send_request(line_of(2, 21), 1'b1, 1'b0, 8'd0);
     wait_drain();
     op = '{kind: SP_INJECT, set: 9'd21, way: 2'd0, tag: '0, cpl_kind: '0, mask: '0,
-           overwritten: 1'b0, trk_idx: '0, flip: 32'h0000_0008};
+           trk_idx: '0, flip: 32'h0000_0008};
     queue_special(op);
     wait_drain();
     ce_before = counted_ce;
@@ -1329,6 +1585,10 @@ module tb_tag_core;
     send_request(line_of(6, 3), 1'b0, 1'b0, 8'd0);
     wait_drain();
     expect_last("read after initialization", OP_MISS, 0);
+
+    uncached_write_record();
+    table_write_edge();
+    late_overwrite();
   endtask
 
   // Random traffic on a few sets that share buckets and banks. The first
@@ -1358,7 +1618,6 @@ module tb_tag_core;
         op.tag = '0;
         op.cpl_kind = '0;
         op.mask = '0;
-        op.overwritten = 1'b0;
         op.trk_idx = '0;
         op.flip = 32'(1 << $urandom_range(0, 31));
         if ($urandom_range(0, 3) == 0) begin
@@ -1373,7 +1632,6 @@ module tb_tag_core;
         op.tag = '0;
         op.cpl_kind = '0;
         op.mask = '0;
-        op.overwritten = 1'b0;
         op.trk_idx = '0;
         op.flip = '0;
         queue_special(op);
@@ -1411,6 +1669,8 @@ module tb_tag_core;
     end
     for (int i = 0; i < 64; i++) begin
       t_valid[i] = 1'b0;
+      t_overwritten[i] = 1'b0;
+      m_overwritten[i] = 1'b0;
       t_alloc_edge[i] = -1;
       t_free_edge[i] = -100;
     end
@@ -1436,9 +1696,10 @@ module tb_tag_core;
       fail($sformatf("unknown test %s", test_name));
     end
 
-    $display("verdicts %0d: hits %0d, misses %0d, uncached %0d, CE %0d, UE %0d, poison updates %0d, writebacks %0d, pins %0d, report clears %0d, same-set within 4 %0d, peak entries %0d",
+    $display("verdicts %0d: hits %0d, misses %0d, uncached %0d, CE %0d, UE %0d, poison updates %0d, writebacks %0d, pins %0d, report clears %0d, same-set within 4 %0d, marks behind the tracker %0d, peak entries %0d",
              verdicts, counted_hits, counted_misses, counted_uncached, counted_ce, counted_ue,
-             counted_poison_updates, counted_writebacks, counted_pins, counted_clears, counted_forwards, peak_entries);
+             counted_poison_updates, counted_writebacks, counted_pins, counted_clears, counted_forwards,
+             counted_late_marks, peak_entries);
     // Merge-buffer entry at E+4 and verdict register at E+9
     if (shortest_latency != 5) begin
       fail($sformatf("unloaded verdict came %0d edges after insertion, not 5", shortest_latency));
