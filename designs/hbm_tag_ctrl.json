@@ -108,6 +108,7 @@
   "spec": "doc/specification.rst",
   "model": "model/tag_model.py",
   "macros": [
+    "tag_partition",
     "fakeram_256x64",
     "fakeram_256x128",
     "fakeregfile_128x64"

@@ -477,8 +477,10 @@ Resets
 
 ``hresetn`` alone
     The AHB slave resets. ``ahb_hreadyout`` is high and no access is taken
-    while ``hresetn`` is low, nor on the first two ``hclk`` edges after it
-    rises (its reset synchronizer); an access may start on the third. A register write already handed to the core
+    while ``hresetn`` is low. For the two ``hclk`` edges after it rises (its
+    reset synchronizer) ``ahb_hreadyout`` is low, so an access started in the
+    first cycle after the reset has its address phase held and is then
+    carried out normally. A register write already handed to the core
     domain is done with its own data, or dropped, and never done with reset
     data. The core keeps running.
 

@@ -9,6 +9,7 @@ module ahb_slave
   import tag_pkg::*;
 (
   input  logic        hclk,
+  input  logic        arst_n,
   input  logic        rst_n,
 
   input  logic        ahb_hsel,
@@ -156,8 +157,10 @@ module ahb_slave
     end
   end
 
-  // hreadyout is high and hresp OKAY from the moment hresetn falls
-  assign ahb_hreadyout = hreadyout_q | ~rst_n;
+  // hreadyout is high and hresp OKAY from the moment hresetn falls. Between
+  // the release of hresetn and the end of its synchronizer it is low, so a
+  // master that starts at once has its address phase held, not dropped.
+  assign ahb_hreadyout = ~arst_n | (hreadyout_q & rst_n);
   assign ahb_hresp = hresp_q & rst_n;
   assign ahb_hrdata = hrdata_q;
 

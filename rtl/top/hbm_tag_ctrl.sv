@@ -1020,6 +1020,7 @@ module hbm_tag_ctrl
 
   ahb_slave u_ahb_slave (
     .hclk             (hclk),
+    .arst_n           (hresetn),
     .rst_n            (ahb_rst_n),
     .ahb_hsel         (ahb_hsel),
     .ahb_haddr        (ahb_haddr),

@@ -1,0 +1,61 @@
+include = "signoff/hbm_tag_ctrl.limits.toml"
+design = "designs/hbm_tag_ctrl.json"
+
+[vars]
+partition = "build/flow/tag_partition"
+
+[files]
+synth = "build/flow/hbm_tag_ctrl/1_synth.v"
+odb = "build/flow/hbm_tag_ctrl/6_final.odb"
+gds = "build/flow/hbm_tag_ctrl/6_final.gds"
+
+[[macro]]
+name = "tag_partition"
+lef = "$partition/tag_partition.lef"
+gds = "$partition/6_final.gds"
+lib = { slow = "$partition/tag_partition_slow.lib", fast = "$partition/tag_partition_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hbm_tag_ctrl.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hbm_tag_ctrl.sdc"]
+vars = { SDC_MODE = "shift" }
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/hbm_tag_ctrl.sdc"]
+vars = { SDC_MODE = "bist" }
+
+# Scan ports take 40% of their chain clock's period, as the AHB and TAP ports do
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL declares the ports and passes the partitions' scan_out through"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn", "trst_n"]
+modes = ["func", "bist"]
+reason = "each domain's reset is asserted asynchronously and released through its own two-flop synchronizer"

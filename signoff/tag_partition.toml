@@ -1,0 +1,52 @@
+include = "signoff/tag_partition.limits.toml"
+design = "designs/tag_partition.json"
+
+[files]
+synth = "build/flow/tag_partition/1_synth.v"
+odb = "build/flow/tag_partition/6_final.odb"
+gds = "build/flow/tag_partition/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tag_partition.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tag_partition.sdc"]
+vars = { SDC_MODE = "shift" }
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/tag_partition.sdc"]
+vars = { SDC_MODE = "bist" }
+
+# Partition budgets: the share of the cycle outside the partition
+[[timing.port]]
+name = ["req_*", "rsp0_*", "rsp1_*", "cfg_*", "stat_*", "evt_*", "bist_*", "scan_in*", "scan_out*", "rst_n"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["pch0_*", "pch1_*", "ddr_*"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL declares the ports and ties scan_out low"

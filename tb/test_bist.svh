@@ -1,0 +1,210 @@
+// Memory BIST from the registers and the TAP, and the TAP itself
+
+static task bist_start(input logic [31:0] control, output logic [31:0] bist_status);
+  ahb_write(REG_BIST_CTRL, control | 32'h100);
+  wait_cycles(20);
+  ahb_read(REG_BIST_STATUS, bist_status);
+endtask
+
+static task bist_wait_done(input string what, output logic [31:0] bist_status);
+  logic [31:0] status;
+  longint start;
+  bit busy_seen;
+  start = cycle;
+  busy_seen = 1'b0;
+  forever begin
+    ahb_read(REG_BIST_STATUS, bist_status);
+    if (bist_status[BIST_BUSY]) begin
+      read_status(status);
+      if (status[STATUS_BIST_BUSY])
+        busy_seen = 1'b1;
+    end
+    if (bist_status[BIST_DONE] && !bist_status[BIST_BUSY])
+      break;
+    if (cycle - start > 20000) begin
+      bench_fail($sformatf("%s: BIST not done after 20000 cycles", what));
+      break;
+    end
+    wait_cycles(100);
+  end
+  bench_check(busy_seen, $sformatf("%s: STATUS.BIST_BUSY never seen while BIST_STATUS.BUSY was set", what));
+  $display("bench: %s: BIST_STATUS %h after about %0d cycles", what, bist_status, cycle - start);
+endtask
+
+// The first log entry after a run is the BIST event
+static task bist_check_log(input int fail_count, input bit pass, input string what);
+  int entries;
+  int lost;
+  log_entry_t entry;
+  logic [63:0] raw;
+  log_count(entries, lost);
+  bench_check(entries == 1, $sformatf("%s: %0d log entries after the run, expected the BIST event alone", what, entries));
+  log_pop(entry, raw);
+  bench_check(entry.code == EVENT_BIST && entry.addr[7:0] == 8'(fail_count) && entry.addr[8] == pass &&
+              entry.sequence_number == 0,
+              $sformatf("%s: log entry %h, expected BIST with fail count %0d, pass %0d, number 0", what, raw, fail_count, pass));
+endtask
+
+// After every run the cache must allocate normally in every partition.
+// Reads allocate clean lines, so the next run needs no flush.
+static task traffic_after_bist(input string what, input int part_focus = -1, input int bucket_focus = -1,
+                               input bit with_writes = 1'b0);
+  int seqs [$];
+  int mark;
+  int part;
+  int set;
+  set_enable(1'b1);
+  wait_ready(what);
+  mark = commands.size();
+  for (int i = 0; i < 64; i++) begin
+    bist_tag = bist_tag + 1;
+    part = i % 4;
+    set = random_below(512);
+    if (bucket_focus >= 0 && i < 16) begin
+      part = part_focus;
+      set = bucket_focus + 128 * (i % 4);
+    end
+    seqs.push_back(issue(i % 2, line_address(part, set, 22'hE0000 + bist_tag), with_writes && i % 3 == 0, 1'b0, 8'h00));
+  end
+  wait_quiet(30);
+  foreach (seqs[i]) begin
+    bench_check(requests[seqs[i]].answered && !requests[seqs[i]].rsp_hit && !requests[seqs[i]].rsp_poison,
+                $sformatf("%s: new line %h answered hit %0d poison %0d", what, requests[seqs[i]].addr,
+                          requests[seqs[i]].rsp_hit, requests[seqs[i]].rsp_poison));
+    expect_command(seqs[i], mark, requests[seqs[i]].write ? CMD_WR : CMD_MISS, -1,
+                   $sformatf("%s: new line %h", what, requests[seqs[i]].addr));
+  end
+endtask
+
+// Disable, and flush the partitions that hold dirty lines, so that a run
+// can be accepted
+static task bist_prepare(input int dirty_partitions);
+  logic [31:0] status;
+  set_enable(1'b0);
+  wait_quiet(30);
+  for (int part = 0; part < 4; part++)
+    if (dirty_partitions[part])
+      firmware_op(FW_FLUSH_ALL, part, 0, 0);
+  wait_quiet(30);
+  wait_status_idle("before BIST");
+  read_status(status);
+  bench_check(!status[STATUS_DIRTY_ANY], "STATUS.DIRTY_ANY set before BIST");
+endtask
+
+static task tap_bist_status(output logic [31:0] value);
+  for (int attempt = 0; attempt < 4; attempt++) begin
+    tap_shift_dr(32, 32'h0, value);
+    if (value != 32'h8000_0000)
+      break;
+  end
+endtask
+
+static task run_bist();
+  logic [31:0] value;
+  logic [31:0] bist_status;
+  logic [32:0] lines [$];
+  logic [32:0] line;
+  int seq;
+  int slow_seq;
+  int channel;
+
+  models_set_latency(6, 6);
+
+  // TAP: IDCODE after reset, BYPASS for its own code and for an unused one
+  tap_step(1'b0, 1'b0, value[0]);
+  tap_check_idcode("after reset");
+  tap_load_ir(IR_BYPASS);
+  tap_shift_dr(9, 32'h0A5, value);
+  bench_check(value[8:0] == {8'hA5, 1'b0}, $sformatf("TAP BYPASS: shifted out %h, expected one cycle behind %h", value[8:0], 9'h0A5));
+  tap_load_ir(4'b0101);
+  tap_shift_dr(9, 32'h13C, value);
+  bench_check(value[8:0] == {8'h3C, 1'b0}, $sformatf("TAP unused code: shifted out %h, expected BYPASS", value[8:0]));
+  tap_load_ir(IR_IDCODE);
+  tap_check_idcode("after loading IDCODE");
+
+  // Refused while the cache is enabled
+  bist_start(32'h0, bist_status);
+  bench_check(bist_status[BIST_REFUSED] && bist_status[BIST_REFUSED_ENABLED] && !bist_status[BIST_BUSY] &&
+              !bist_status[BIST_DONE], $sformatf("BIST with the cache enabled: BIST_STATUS %h", bist_status));
+
+  // Refused with dirty lines and with a completion outstanding
+  for (int i = 0; i < 8; i++) begin
+    line = line_address(2 * (i % 2), 40 * i + 7, 22'hE1000 + i);
+    lines.push_back(line);
+    void'(issue(i % 2, line, 1'b1, i % 3 == 0, 8'h81));
+  end
+  line = line_address(1, 7, 22'hE1100);
+  channel = channel_of(line);
+  pch_latency[channel] = 1500;
+  slow_seq = issue_read(0, line);
+  wait_cycles(100);
+  set_enable(1'b0);
+  bist_start(32'h0, bist_status);
+  bench_check(bist_status[BIST_REFUSED] && bist_status[BIST_REFUSED_DIRTY] && bist_status[BIST_REFUSED_COMPLETION] &&
+              !bist_status[BIST_REFUSED_ENABLED] && !bist_status[BIST_BUSY],
+              $sformatf("BIST with dirty lines and a fill outstanding: BIST_STATUS %h", bist_status));
+  wait_answered(slow_seq, 3000);
+  models_set_latency(6, 6);
+
+  // Accepted after a flush; a passing run
+  bist_prepare(4'b0101);
+  bist_start(32'h0, bist_status);
+  bench_check(!bist_status[BIST_REFUSED], $sformatf("BIST after a flush refused: BIST_STATUS %h", bist_status));
+  bist_wait_done("passing run", bist_status);
+  bench_check(bist_status[BIST_PASS] && !bist_status[BIST_REFUSED] && bist_status[15:8] == 8'h0,
+              $sformatf("passing run: BIST_STATUS %h", bist_status));
+  expect_register(REG_CTRL, 32'h1, 32'h0, "CTRL after BIST");
+  bist_check_log(0, 1'b1, "passing run");
+
+  // New lines allocate, and lines cached before the run miss and come back
+  // from DDR5. Poisoned ones quarantine their sets, so they come last.
+  traffic_after_bist("after the passing run");
+  foreach (lines[i]) begin
+    read_line(i % 2, lines[i], seq);
+    expect_response(seq, 1'b0, i % 3 == 0, i % 3 == 0 ? 8'h81 : 8'h00, $sformatf("line %0d cached before BIST", i));
+  end
+
+  // A fault injected in partition 1's poison-pending table, stopped by a
+  // fail count of 1
+  bist_prepare(4'b0000);
+  bist_start({8'h5A, 2'b0, 1'b1, 5'd6, 8'h00, 8'd1}, bist_status);
+  bist_wait_done("injected fault in macro 6", bist_status);
+  bench_check(!bist_status[BIST_PASS] && bist_status[15:8] == 8'd1 && bist_status[20:16] == 5'd6 &&
+              bist_status[31:24] == 8'h5A,
+              $sformatf("injected fault in macro 6: BIST_STATUS %h, expected one failure at macro 6 address 5A", bist_status));
+  bist_check_log(1, 1'b0, "injected fault in macro 6");
+  traffic_after_bist("after the failed run", 1, 8'h5A);
+
+  // A fault in the odd log SRAM beyond the tables' depth
+  bist_prepare(4'b0000);
+  bist_start({8'hC3, 2'b0, 1'b1, 5'd17, 8'h00, 8'd1}, bist_status);
+  bist_wait_done("injected fault in macro 17", bist_status);
+  bench_check(!bist_status[BIST_PASS] && bist_status[15:8] == 8'd1 && bist_status[20:16] == 5'd17 &&
+              bist_status[31:24] == 8'hC3,
+              $sformatf("injected fault in macro 17: BIST_STATUS %h, expected one failure at macro 17 address C3", bist_status));
+  bist_check_log(1, 1'b0, "injected fault in macro 17");
+  traffic_after_bist("after the second failed run");
+
+  // BIST through the TAP, with trst_n pulsed while it runs
+  bist_prepare(4'b0000);
+  ahb_write(REG_BIST_CTRL, 32'h0);
+  tap_load_ir(IR_BIST);
+  tap_bist_status(value);
+  bench_check(value[30] && !value[29] && value[23:16] == 8'd1 && value[12:8] == 5'd17 && value[7:0] == 8'hC3,
+              $sformatf("TAP BIST register captured %h, expected the failed run", value));
+  tap_shift_dr(32, 32'h8000_0000, value);
+  wait_cycles(40);
+  ahb_read(REG_BIST_STATUS, bist_status);
+  bench_check(bist_status[BIST_BUSY], $sformatf("BIST started from the TAP: BIST_STATUS %h", bist_status));
+  pulse_trst_without_tck();
+  bist_wait_done("run from the TAP", bist_status);
+  bench_check(bist_status[BIST_PASS], $sformatf("run from the TAP: BIST_STATUS %h", bist_status));
+  tap_step(1'b0, 1'b0, value[0]);
+  tap_check_idcode("after trst_n during BIST");
+  tap_load_ir(IR_BIST);
+  tap_bist_status(value);
+  bench_check(value[30] && value[29] && value[23:16] == 8'd0,
+              $sformatf("TAP BIST register captured %h after the run, expected done and pass", value));
+  bist_check_log(0, 1'b1, "run from the TAP");
+  traffic_after_bist("after the run from the TAP", -1, -1, 1'b1);
+endtask

@@ -1,0 +1,214 @@
+// Tag errors by injection, quarantine and QCLEAR under traffic
+
+static function int count_events(input log_entry_t entries [$], input logic [3:0] code);
+  int total;
+  total = 0;
+  foreach (entries[i])
+    if (entries[i].code == code)
+      total = total + 1;
+  return total;
+endfunction
+
+static function int find_event(input log_entry_t entries [$], input logic [3:0] code, input int part,
+                                  input logic [30:0] addr, input bit whole_address);
+  foreach (entries[i])
+    if (entries[i].code == code && int'(entries[i].part) == part &&
+        (whole_address ? entries[i].addr == addr : entries[i].addr[8:0] == addr[8:0]))
+      return i;
+  return -1;
+endfunction
+
+static task run_errors();
+  logic [32:0] line_a;
+  logic [32:0] line_b;
+  logic [32:0] line_alias;
+  logic [32:0] line;
+  logic [32:0] quarantined [3];
+  int sets [4];
+  int seq;
+  int seqs [32];
+  int index;
+  int mark;
+  int writeback_mark;
+  int part;
+  int set;
+  log_entry_t entries [$];
+  logic [8:0] stored;
+
+  models_set_latency(6, 6);
+
+  // Way 0 holds dirty line A, way 1 clean line B. Flipping tag bits 0 and 1
+  // of A gives the alias, which must never hit.
+  part = 1;
+  set = 77;
+  line_a = line_address(part, set, 22'hA0010);
+  line_b = line_address(part, set, 22'hA0020);
+  line_alias = line_address(part, set, 22'hA0013);
+  write_line(0, line_a, 1'b0, 8'h00, seq);
+  read_line(0, line_b, seq);
+  wait_quiet(30);
+  log_drain(entries);
+  bench_check(entries.size() == 0, $sformatf("errors: %0d log entries before any error", entries.size()));
+
+  // Single-bit error in a tag bit: corrected, scrubbed, logged once
+  firmware_op(FW_INJECT, part, set, 1, 32'h0000_0008);
+  mark = commands.size();
+  read_line(0, line_b, seq);
+  expect_response(seq, 1'b1, 1'b0, 8'h00, "read of a way with a single-bit error");
+  expect_command(seq, mark, CMD_RD, 1, "read of a way with a single-bit error");
+  read_line(0, line_b, seq);
+  expect_response(seq, 1'b1, 1'b0, 8'h00, "read after the scrub");
+  wait_quiet(30);
+  log_drain(entries);
+  bench_check(entries.size() == 1 && count_events(entries, EVENT_TAG_CE) == 1,
+              $sformatf("single-bit error: %0d log entries, expected one TAG_CE", entries.size()));
+  index = find_event(entries, EVENT_TAG_CE, part, local_address(line_b), 1'b1);
+  bench_check(index >= 0, "single-bit error: TAG_CE entry does not name the line");
+  if (index >= 0)
+    bench_check(entries[index].way == 2'd1, $sformatf("single-bit error: TAG_CE names way %0d", entries[index].way));
+
+  // Single-bit error in a check bit
+  firmware_op(FW_INJECT, part, set, 0, 32'h0800_0000);
+  read_line(1, line_a, seq);
+  expect_response(seq, 1'b1, 1'b0, 8'h00, "read of a way with a check-bit error");
+  wait_quiet(30);
+  log_drain(entries);
+  bench_check(find_event(entries, EVENT_TAG_CE, part, local_address(line_a), 1'b1) >= 0,
+              "check-bit error: no TAG_CE entry for the line");
+
+  // Double-bit error: the way is neither a hit nor a victim, the set is
+  // quarantined and the lookup is poisoned with the whole mask
+  firmware_op(FW_INJECT, part, set, 0, 32'h0000_0003);
+  mark = commands.size();
+  read_line(0, line_a, seq);
+  expect_response(seq, 1'b0, 1'b1, 8'hFF, "read of a way with a double-bit error");
+  expect_command(seq, mark, CMD_UNC_RD, -1, "read of a way with a double-bit error");
+  wait_quiet(30);
+  log_drain(entries);
+  index = find_event(entries, EVENT_TAG_UE, part, local_address(line_a), 1'b0);
+  bench_check(index >= 0, "double-bit error: no TAG_UE entry for the set");
+  if (index >= 0)
+    bench_check(entries[index].way == 2'd0, $sformatf("double-bit error: TAG_UE names way %0d", entries[index].way));
+
+  // A row write from another way must keep the corrupted way as it is
+  mark = commands.size();
+  write_line(0, line_b, 1'b1, 8'h44, seq);
+  expect_response(seq, 1'b1, 1'b0, 8'h00, "poisoned write hit beside the corrupted way");
+  expect_command(seq, mark, CMD_WR, 1, "poisoned write hit beside the corrupted way");
+  mark = commands.size();
+  read_line(0, line_a, seq);
+  expect_response(seq, 1'b0, 1'b1, 8'hFF, "corrupted way after a row write");
+  expect_command(seq, mark, CMD_UNC_RD, -1, "corrupted way after a row write");
+  read_line(1, line_alias, seq);
+  expect_response(seq, 1'b0, 1'b1, 8'hFF, "alias of the corrupted tag");
+  read_line(0, line_b, seq);
+  expect_response(seq, 1'b1, 1'b1, 8'h44, "line beside the corrupted way");
+
+  // Scrub of another way with the corrupted way present
+  firmware_op(FW_INJECT, part, set, 1, 32'h0000_0020);
+  read_line(0, line_b, seq);
+  expect_response(seq, 1'b1, 1'b1, 8'h44, "scrubbed way beside the corrupted way");
+  read_line(1, line_a, seq);
+  expect_response(seq, 1'b0, 1'b1, 8'hFF, "corrupted way after a scrub of its row");
+
+  // Invalidating the corrupted way sends no writeback; the dirty data of A
+  // is lost with it
+  wait_quiet(30);
+  mark = commands.size();
+  writeback_mark = writebacks.size();
+  firmware_op(FW_INVAL_WAY, part, set, 0);
+  wait_quiet(30);
+  for (int i = mark; i < commands.size(); i++)
+    bench_check(!(commands[i].part == part && int'(commands[i].addr[8:0]) == set),
+                $sformatf("invalidate of a corrupted way: %s sent", op_name(commands[i].op)));
+  bench_check(count_set_writebacks(writeback_mark, part, set) == 0, "invalidate of a corrupted way: writeback sent");
+  forget_line(line_a);
+  mark = commands.size();
+  read_line(0, line_a, seq);
+  expect_response(seq, 1'b0, 1'b0, 8'h00, "line of the invalidated way, set still quarantined");
+  expect_command(seq, mark, CMD_UNC_RD, -1, "line of the invalidated way, set still quarantined");
+  firmware_op(FW_QCLEAR, part, set, 0);
+  mark = commands.size();
+  read_line(0, line_a, seq);
+  expect_response(seq, 1'b0, 1'b0, 8'h00, "line of the invalidated way after QCLEAR");
+  expect_command(seq, mark, CMD_MISS, 0, "line of the invalidated way after QCLEAR");
+
+  // Quarantine of one bucket under traffic: two slots, then the overflow
+  // that takes all four sets of the bucket
+  background_start(1, 60, 50);
+  part = 2;
+  for (int i = 0; i < 4; i++)
+    sets[i] = 17 + 128 * i;
+  for (int i = 0; i < 3; i++) begin
+    quarantined[i] = line_address(part, sets[i], 22'hB0000 + i);
+    preload_ddr(quarantined[i], 1'b1, 8'h40 >> i);
+  end
+
+  read_line(0, quarantined[0], seq);
+  expect_response(seq, 1'b0, 1'b1, 8'h40, "first poisoned fill of the bucket");
+  mark = commands.size();
+  read_line(0, line_address(part, sets[0], 22'hB0100), seq);
+  expect_command(seq, mark, CMD_UNC_RD, -1, "read miss in a quarantined set");
+  expect_response(seq, 1'b0, 1'b0, 8'h00, "read miss in a quarantined set");
+  line = line_address(part, sets[0], 22'hB0101);
+  mark = commands.size();
+  write_line(0, line, 1'b1, 8'h0F, seq);
+  expect_command(seq, mark, CMD_UNC_WR, -1, "write miss in a quarantined set");
+  wait_quiet(30);
+  stored = ddr_read(part, local_address(line));
+  bench_check(stored == 9'h10F, $sformatf("uncached write left DDR5 with %h", stored));
+  read_line(0, line, seq);
+  expect_response(seq, 1'b0, 1'b1, 8'h0F, "read of an uncached write");
+  mark = commands.size();
+  read_line(0, line_address(part, sets[1], 22'hB0102), seq);
+  expect_command(seq, mark, CMD_MISS, -1, "miss in the second set of the bucket");
+
+  read_line(0, quarantined[1], seq);
+  expect_response(seq, 1'b0, 1'b1, 8'h20, "second poisoned fill of the bucket");
+  mark = commands.size();
+  read_line(0, line_address(part, sets[2], 22'hB0103), seq);
+  expect_command(seq, mark, CMD_MISS, -1, "miss in the third set while two slots are taken");
+
+  read_line(0, quarantined[2], seq);
+  expect_response(seq, 1'b0, 1'b1, 8'h10, "third poisoned fill of the bucket");
+  for (int i = 0; i < 4; i++) begin
+    mark = commands.size();
+    read_line(0, line_address(part, sets[i], 22'hB0104 + i), seq);
+    expect_command(seq, mark, CMD_UNC_RD, -1, $sformatf("miss in set %0d of an overflowed bucket", sets[i]));
+  end
+
+  // QCLEAR with reads to the same partition in flight
+  for (int i = 0; i < 20; i++)
+    seqs[i] = issue_read(0, line_address(part, 300 + i, 22'hB0200));
+  firmware_op(FW_QCLEAR, part, sets[0], 0);
+  for (int i = 0; i < 20; i++)
+    wait_answered(seqs[i]);
+  wait_quiet(30);
+  for (int i = 0; i < 4; i++) begin
+    mark = commands.size();
+    read_line(0, line_address(part, sets[i], 22'hB0110 + i), seq);
+    expect_command(seq, mark, CMD_MISS, -1, $sformatf("miss in set %0d after QCLEAR", sets[i]));
+  end
+
+  // An HBM read error on a hit poisons the line and quarantines its set
+  part = 3;
+  set = 33;
+  line = line_address(part, set, 22'hB1000);
+  read_line(0, line, seq);
+  wait_quiet(30);
+  hbm_error[memory_key(part, local_address(line))] = 9'h108;
+  read_line(0, line, seq);
+  expect_response(seq, 1'b1, 1'b1, 8'h08, "hit whose HBM read returns poison");
+  mark = commands.size();
+  read_line(0, line_address(part, set, 22'hB1001), seq);
+  expect_command(seq, mark, CMD_UNC_RD, -1, "miss in the set of the poisoned read");
+  read_line(0, line, seq);
+  expect_response(seq, 1'b1, 1'b1, 8'h08, "second hit on the line poisoned by HBM");
+  background_stop();
+  wait_quiet(30);
+  log_drain(entries);
+  bench_check(find_event(entries, EVENT_DATA_POISON, part, local_address(line), 1'b1) >= 0,
+              "HBM read error: no DATA_POISON entry for the line");
+  bench_check(count_events(entries, EVENT_DATA_POISON) >= 4,
+              $sformatf("%0d DATA_POISON entries, expected at least 4", count_events(entries, EVENT_DATA_POISON)));
+endtask

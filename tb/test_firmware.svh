@@ -1,0 +1,148 @@
+// Set flush and invalidate under traffic
+
+static function int count_set_evicts(input int from, input int part, input int set, input int way);
+  int total;
+  total = 0;
+  for (int i = from; i < commands.size(); i++)
+    if (commands[i].part == part && int'(commands[i].addr[8:0]) == set && commands[i].op == CMD_EVICT &&
+        (way < 0 || int'(commands[i].way) == way))
+      total = total + 1;
+  return total;
+endfunction
+
+static task run_firmware();
+  logic [32:0] line;
+  logic [32:0] dirty_lines [$];
+  logic [32:0] ignored_line;
+  int seq;
+  int ignored_seq;
+  int seqs [$];
+  int way;
+  int mark;
+  int writeback_mark;
+  int index;
+  int found;
+  logic [31:0] status;
+  logic [7:0] masks [$];
+
+  models_set_latency(6, 6);
+  background_start(1, 50, 0);
+
+  // FLUSH_WAY of a dirty poisoned line: EVICT and its writeback, and the
+  // line stays cached and clean
+  line = line_address(3, 44, 22'hC0001);
+  mark = commands.size();
+  write_line(0, line, 1'b1, 8'h11, seq);
+  way = command_way(seq, mark);
+  wait_quiet(30);
+  mark = commands.size();
+  writeback_mark = writebacks.size();
+  firmware_op(FW_FLUSH_WAY, 3, 44, way);
+  wait_quiet(30);
+  bench_check(count_set_evicts(mark, 3, 44, way) == 1, "FLUSH_WAY of a dirty way: expected one EVICT of the way");
+  index = find_writeback(writeback_mark, 3, local_address(line));
+  bench_check(index >= 0 && writebacks[index].poison && writebacks[index].mask == 8'h11,
+              "FLUSH_WAY of a dirty way: no writeback with poison mask 11");
+  mark = commands.size();
+  read_line(0, line, seq);
+  expect_response(seq, 1'b1, 1'b1, 8'h11, "read after FLUSH_WAY");
+  expect_command(seq, mark, CMD_RD, way, "read after FLUSH_WAY");
+  mark = commands.size();
+  writeback_mark = writebacks.size();
+  firmware_op(FW_FLUSH_WAY, 3, 44, way);
+  wait_quiet(30);
+  bench_check(count_set_evicts(mark, 3, 44, -1) == 0 && count_set_writebacks(writeback_mark, 3, 44) == 0,
+              "FLUSH_WAY of a clean way sent an EVICT or a writeback");
+
+  // INVAL_WAY of a dirty line, of a clean line and of an empty way
+  line = line_address(3, 45, 22'hC0002);
+  mark = commands.size();
+  write_line(0, line, 1'b0, 8'h00, seq);
+  way = command_way(seq, mark);
+  wait_quiet(30);
+  mark = commands.size();
+  writeback_mark = writebacks.size();
+  firmware_op(FW_INVAL_WAY, 3, 45, way);
+  wait_quiet(30);
+  bench_check(count_set_evicts(mark, 3, 45, way) == 1, "INVAL_WAY of a dirty way: expected one EVICT");
+  index = find_writeback(writeback_mark, 3, local_address(line));
+  bench_check(index >= 0 && !writebacks[index].poison, "INVAL_WAY of a dirty way: no clean writeback");
+  mark = commands.size();
+  read_line(0, line, seq);
+  expect_response(seq, 1'b0, 1'b0, 8'h00, "read after INVAL_WAY of a dirty way");
+  expect_command(seq, mark, CMD_MISS, -1, "read after INVAL_WAY of a dirty way");
+
+  line = line_address(3, 46, 22'hC0003);
+  mark = commands.size();
+  read_line(0, line, seq);
+  way = command_way(seq, mark);
+  wait_quiet(30);
+  mark = commands.size();
+  writeback_mark = writebacks.size();
+  firmware_op(FW_INVAL_WAY, 3, 46, way);
+  firmware_op(FW_INVAL_WAY, 3, 47, 3);
+  wait_quiet(30);
+  bench_check(count_set_evicts(mark, 3, 46, -1) + count_set_evicts(mark, 3, 47, -1) == 0 &&
+              count_set_writebacks(writeback_mark, 3, 46) + count_set_writebacks(writeback_mark, 3, 47) == 0,
+              "INVAL_WAY of a clean or empty way sent an EVICT or a writeback");
+  mark = commands.size();
+  read_line(0, line, seq);
+  expect_response(seq, 1'b0, 1'b0, 8'h00, "read after INVAL_WAY of a clean way");
+  expect_command(seq, mark, CMD_MISS, -1, "read after INVAL_WAY of a clean way");
+
+  // FLUSH_ALL of partition 0 while its lines are read, with an OP write
+  // during the operation that must be ignored. The poisoned lines sit in
+  // buckets of their own, so each keeps its mask.
+  for (int i = 0; i < 40; i++) begin
+    line = line_address(0, 3 * i + 1, 22'hC1000 + i);
+    dirty_lines.push_back(line);
+    masks.push_back(i % 4 == 0 ? 8'(1 << (i % 8)) : 8'h00);
+    void'(issue(0, line, 1'b1, i % 4 == 0, masks[i]));
+  end
+  ignored_line = line_address(1, 123, 22'hC2000);
+  ignored_seq = issue(0, ignored_line, 1'b1, 1'b0, 8'h00);
+  wait_quiet(30);
+  mark = commands.size();
+  writeback_mark = writebacks.size();
+  for (int i = 0; i < 60; i++)
+    seqs.push_back(issue_read(0, dirty_lines[i % 40], 2));
+  wait_cycles(20);
+  ahb_write(REG_OP, {16'h0, 9'd0, 2'd0, 2'd0, FW_FLUSH_ALL});
+  read_status(status);
+  bench_check(status[STATUS_OP_BUSY], "FLUSH_ALL: OP_BUSY not set while it runs");
+  mark = commands.size();
+  ahb_write(REG_OP, {16'h0, 9'd123, 2'(command_way(ignored_seq, 0)), 2'd1, FW_FLUSH_WAY});
+  wait_op_done("FLUSH_ALL of partition 0", 30000);
+  wait_quiet(30);
+  foreach (seqs[i])
+    bench_check(requests[seqs[i]].answered && requests[seqs[i]].rsp_hit,
+                $sformatf("read %0d of a cached line during FLUSH_ALL did not hit", i));
+  foreach (dirty_lines[i]) begin
+    found = 0;
+    for (int w = writeback_mark; w < writebacks.size(); w++)
+      if (writebacks[w].part == 0 && writebacks[w].addr == local_address(dirty_lines[i])) begin
+        found = found + 1;
+        bench_check(writebacks[w].poison == (masks[i] != 8'h00) && writebacks[w].mask == masks[i],
+                    $sformatf("FLUSH_ALL: writeback of %h with poison %0d mask %h, written with mask %h", dirty_lines[i],
+                              writebacks[w].poison, writebacks[w].mask, masks[i]));
+      end
+    bench_check(found == 1, $sformatf("FLUSH_ALL: %0d writebacks of dirty line %h, expected one", found, dirty_lines[i]));
+  end
+  bench_check(find_writeback(writeback_mark, 1, local_address(ignored_line)) < 0,
+              "OP written while OP_BUSY was set was not ignored");
+  background_stop();
+
+  // Partitions 1 and 3 still hold dirty lines, partition 2 never had one
+  wait_quiet(30);
+  firmware_op(FW_FLUSH_ALL, 1, 0, 0);
+  firmware_op(FW_FLUSH_ALL, 3, 0, 0);
+  wait_quiet(30);
+  read_status(status);
+  bench_check(!status[STATUS_DIRTY_ANY], "STATUS.DIRTY_ANY set after every dirty partition was flushed");
+  bench_check(find_writeback(writeback_mark, 1, local_address(ignored_line)) >= 0,
+              "FLUSH_ALL of partition 1 did not write back its dirty line");
+  foreach (dirty_lines[i]) begin
+    read_line(i % 2, dirty_lines[i], seq);
+    expect_response(seq, 1'b1, masks[i] != 8'h00, masks[i], $sformatf("line %0d after FLUSH_ALL", i));
+  end
+endtask

@@ -1,0 +1,185 @@
+// Unloaded latency and forwarding between operations on one set
+
+static function int set_with_parity(input int base, input int parity);
+  int set;
+  set = base;
+  while (set_parity(set) != parity)
+    set = set + 1;
+  return set;
+endfunction
+
+// The command of a request accepted at edge E must be on the
+// pseudo-channel port in the cycle that starts at edge E+10
+static task measure_latency(input int port, input logic [32:0] line, input bit write, input bit poison,
+                               input logic [2:0] op, input string what);
+  int mark;
+  int seq;
+  int index;
+  int latency;
+
+  wait_quiet(30);
+  mark = commands.size();
+  seq = issue(port, line, write, poison, poison ? 8'h5A : 8'h00);
+  wait_answered(seq);
+  wait_quiet(20);
+  index = find_command(mark, partition_of(line), local_address(line));
+  if (index < 0) begin
+    bench_fail($sformatf("latency %s: no command for line %h", what, line));
+    return;
+  end
+  latency = int'(commands[index].cycle - 1 - requests[seq].accept_cycle);
+  latency_measured = latency_measured + 1;
+  if (latency > latency_longest)
+    latency_longest = latency;
+  bench_check(commands[index].op == op,
+              $sformatf("latency %s: command %s, expected %s", what, op_name(commands[index].op), op_name(op)));
+  bench_check(latency <= LATENCY_BOUND,
+              $sformatf("latency %s: command %0d cycles after acceptance, beyond the bound of %0d", what, latency, LATENCY_BOUND));
+  bench_check(latency == LATENCY_EXACT,
+              $sformatf("latency %s: command %0d cycles after acceptance, expected exactly %0d", what, latency, LATENCY_EXACT));
+endtask
+
+static task run_latency();
+  logic [32:0] line;
+  logic [32:0] other;
+  logic [32:0] poisoned;
+  int set;
+  int port;
+  int seq;
+
+  models_set_latency(6, 6);
+  for (int part = 0; part < 4; part++)
+    for (int parity = 0; parity < 2; parity++) begin
+      port = (part + parity) % 2;
+      set = set_with_parity(32 * part + 4 * parity + 1, parity);
+      line = line_address(part, set, 22'h2A000 + 2 * parity);
+      other = line_address(part, set, 22'h2A001 + 2 * parity);
+      measure_latency(port, line, 1'b0, 1'b0, CMD_MISS, $sformatf("read miss p%0d s%0d", part, set));
+      measure_latency(port, line, 1'b0, 1'b0, CMD_RD, $sformatf("read hit p%0d s%0d", part, set));
+      measure_latency(1 - port, line, 1'b1, 1'b0, CMD_WR, $sformatf("write hit p%0d s%0d", part, set));
+      measure_latency(1 - port, other, 1'b1, 1'b1, CMD_WR, $sformatf("write miss p%0d s%0d", part, set));
+    end
+
+  // Uncached requests in a set quarantined by a poisoned fill
+  for (int part = 0; part < 4; part += 3) begin
+    set = 300 + part;
+    poisoned = line_address(part, set, 22'h2B000);
+    preload_ddr(poisoned, 1'b1, 8'h11);
+    read_line(0, poisoned, seq);
+    expect_response(seq, 1'b0, 1'b1, 8'h11, "poisoned fill before the uncached latency");
+    measure_latency(part % 2, line_address(part, set, 22'h2B001), 1'b0, 1'b0, CMD_UNC_RD, $sformatf("uncached read p%0d", part));
+    measure_latency(part % 2, line_address(part, set, 22'h2B002), 1'b1, 1'b0, CMD_UNC_WR, $sformatf("uncached write p%0d", part));
+    firmware_op(FW_QCLEAR, part, set, 0);
+  end
+  $display("bench: unloaded latency measured %0d times, longest %0d cycles", latency_measured, latency_longest);
+endtask
+
+// Misses to one set at a distance of 1 to 6 cycles: each must see the ways
+// that the older ones allocated, through forwarding for distances 1 to 4
+static task forwarding_misses(input int distance);
+  logic [32:0] lines [5];
+  int seqs [5];
+  int part;
+  int set;
+  int mark;
+  string what;
+
+  part = distance % 4;
+  set = 100 + 3 * distance;
+  for (int i = 0; i < 5; i++)
+    lines[i] = line_address(part, set, 22'h3B000 + 16 * distance + i);
+
+  models_set_latency(60, 6);
+  wait_quiet(30);
+  mark = commands.size();
+  for (int i = 0; i < 5; i++)
+    seqs[i] = issue_read(0, lines[i], i == 0 ? 1 : distance);
+  for (int i = 0; i < 5; i++)
+    wait_answered(seqs[i]);
+  wait_quiet(30);
+
+  for (int i = 1; i < 5; i++)
+    bench_check(requests[seqs[i]].accept_cycle - requests[seqs[i - 1]].accept_cycle == distance,
+                $sformatf("forwarding distance %0d: bench did not keep the distance (%0d)", distance,
+                          requests[seqs[i]].accept_cycle - requests[seqs[i - 1]].accept_cycle));
+  for (int i = 0; i < 4; i++) begin
+    what = $sformatf("forwarding distance %0d, miss %0d to an empty set", distance, i);
+    expect_command(seqs[i], mark, CMD_MISS, i, what);
+    expect_response(seqs[i], 1'b0, 1'b0, 8'h00, what);
+  end
+  what = $sformatf("forwarding distance %0d, fifth miss while every way waits for its fill", distance);
+  expect_command(seqs[4], mark, CMD_UNC_RD, -1, what);
+  expect_response(seqs[4], 1'b0, 1'b0, 8'h00, what);
+
+  // Every allocated line hits on its own way
+  models_set_latency(6, 6);
+  mark = commands.size();
+  for (int i = 0; i < 4; i++)
+    seqs[i] = issue_read(1, lines[i]);
+  for (int i = 0; i < 4; i++)
+    wait_answered(seqs[i]);
+  wait_quiet(30);
+  for (int i = 0; i < 4; i++) begin
+    what = $sformatf("forwarding distance %0d, read back of miss %0d", distance, i);
+    expect_command(seqs[i], mark, CMD_RD, i, what);
+    expect_response(seqs[i], 1'b1, 1'b0, 8'h00, what);
+  end
+
+  // Two row writes at the distance, then a read: each row write must carry
+  // the other's poison bit
+  if (distance <= 4) begin
+    mark = writebacks.size();
+    seqs[0] = issue(0, lines[0], 1'b1, 1'b1, 8'h03);
+    seqs[1] = issue(0, lines[1], 1'b1, 1'b1, 8'h0C, distance);
+    seqs[2] = issue_read(0, lines[2], distance);
+    wait_answered(seqs[2]);
+    wait_quiet(30);
+    what = $sformatf("forwarding distance %0d, read after two poisoned write hits", distance);
+    expect_response(seqs[0], 1'b1, 1'b0, 8'h00, what);
+    expect_response(seqs[1], 1'b1, 1'b0, 8'h00, what);
+    expect_response(seqs[2], 1'b1, 1'b0, 8'h00, what);
+    firmware_op(FW_FLUSH_WAY, part, set, 0);
+    firmware_op(FW_FLUSH_WAY, part, set, 1);
+    wait_quiet(30);
+    for (int i = 0; i < 2; i++) begin
+      int index;
+      index = find_writeback(mark, part, local_address(lines[i]));
+      bench_check(index >= 0, $sformatf("forwarding distance %0d: no writeback after flushing way %0d", distance, i));
+      if (index >= 0)
+        bench_check(writebacks[index].poison,
+                    $sformatf("forwarding distance %0d: way %0d written back clean, its poison bit was lost", distance, i));
+    end
+  end
+endtask
+
+// A write miss allocates; a read of the line at the distance must hit
+static task forwarding_write_read(input int distance);
+  logic [32:0] line;
+  int write_seq;
+  int read_seq;
+  int mark;
+  string what;
+
+  line = line_address((distance + 1) % 4, 200 + 3 * distance, 22'h3C000 + distance);
+  wait_quiet(30);
+  mark = commands.size();
+  write_seq = issue(1, line, 1'b1, 1'b1, 8'h24);
+  read_seq = issue_read(1, line, distance);
+  wait_answered(read_seq);
+  wait_quiet(30);
+  what = $sformatf("forwarding distance %0d, read after a write miss", distance);
+  bench_check(requests[read_seq].accept_cycle - requests[write_seq].accept_cycle == distance,
+              $sformatf("%s: bench did not keep the distance", what));
+  expect_command(write_seq, mark, CMD_WR, 0, what);
+  expect_response(write_seq, 1'b0, 1'b0, 8'h00, what);
+  expect_command(read_seq, find_command(mark, partition_of(line), local_address(line)) + 1, CMD_RD, 0, what);
+  expect_response(read_seq, 1'b1, 1'b1, 8'h24, what);
+endtask
+
+static task run_pipeline();
+  run_latency();
+  for (int distance = 1; distance <= 6; distance++)
+    forwarding_misses(distance);
+  for (int distance = 1; distance <= 4; distance++)
+    forwarding_write_read(distance);
+endtask
