@@ -71,7 +71,7 @@ Constant                             Value   Note
 ===================================  ======  ==============================================
 lines                                2       both in one set, so one bucket
 ways                                 1       2 in the second run
-requests                             4       5 in the third run
+requests                             4       5 in the third run and in M6
 request credits                      2
 command queue in the partition       3
 command credits to the channel       1
@@ -91,7 +91,10 @@ The model leaves out the merge buffer and all pipeline timing, the second
 fabric port (the order between two ports is free), tag errors and scrubs,
 firmware operations, quarantine overflow and ``QCLEAR``, the event queue,
 the second pseudo-channel, resets and BIST. The round-robin pointer is left
-free, so any valid way without a completion outstanding can be the victim.
+free, so any valid way without a fill outstanding can be the victim. A way
+with an ``RD`` outstanding can be: the ``RD`` runs first in the
+pseudo-channel (an ``RD`` that finds another line is an error), and the
+allocation marks its tracker entry overwritten.
 
 Pipeline model
 --------------
@@ -105,19 +108,40 @@ injects an uncorrectable error into a way.
 
 The merge buffer holds 3 entries. With one bank, oldest-first issue is in
 arrival order. Poison updates and injections wait in a queue of their own
-and issue ahead of the merge buffer. The stages follow the specification:
-issue (address register), macro read, T1, T2, T3 with the verdict register,
-and the write register, with the bank written at the next edge, two edges
-after the verdict. T3 takes the row from the youngest of the verdict
-register, the write register and the two history registers that wrote it,
-else the row as read. The two tables are read with the row, forwarded from
-the same four registers, and written with the row. A table read at the edge
-of its write returns the old word, as the register file model does. The
-dirty bits, the tracker (allocation and ``overwritten`` flags) and the
-round-robin pointer are flops written at the verdict edge. Completions come
-back in command order. A clean one frees its entry at once. A poisoned one
-becomes a poison update, which frees the entry when it moves into the write
-register.
+and issue ahead of the merge buffer. The stages follow the specification
+and the RTL: issue (address register, E+5), macro read (E+6), T1, T2, T3
+with the verdict register (E+9), the write register (E+10) and the history
+register (E+11, the bank write). Every stage computes from the state before
+the edge.
+
+* The tables, with their occupancy flops, are written at E+10 from the
+  verdict register, the bank at E+11 from the write register. A read at the
+  edge of a write returns the old word, as the macro models do.
+* Issue waits only while the next edge writes the bank. There is no hold
+  for a write of the tables alone.
+* T2 replaces the row as read with the youngest of the verdict register
+  (distance 2), the write register (3) and the history register (4) that
+  wrote it, and the tables the same way. T3 then takes the verdict
+  register (distance 1). The one operation that reads the tables on their
+  write edge is four cycles behind the writer and finds it in the history
+  register. An operation five cycles behind reads the new tables, and
+  cannot read the bank on its write edge because issue waited.
+* The dirty bits and the round-robin pointer are written at the verdict
+  edge. The tracker (new entries and ``overwritten`` marks) is written at
+  E+10, and the search for ways with a fill outstanding adds the fill
+  that the verdict register is about to enter.
+* A way is skipped as a victim only while a ``MISS`` entry for it is
+  outstanding. A way with an ``RD`` outstanding can be evicted, and the
+  allocation marks every entry of that way overwritten.
+* A poison update takes its entry's ``overwritten`` flag when it issues,
+  and adds the marks of the operations ahead of it as they pass: distance 5
+  from the history register in T1, distances 2 to 4 from the verdict, write
+  and history registers in T2, and distance 1 from the verdict register in
+  T3. The tracker already holds every older mark when the update issues.
+
+Completions come back in command order. A clean one frees its entry at
+once. A poisoned one becomes a poison update, which frees the entry when it
+moves into the write register.
 
 The model checks:
 
@@ -137,70 +161,93 @@ The model checks:
 
 The pipeline runs cover DR-02 (fault P3 below), DR-03 (the run with an
 injection, and fault P2), DR-11 (an operation one cycle behind, and fault
-P5) and the four-cycle forwarding distance (fault P1). DR-01 is covered by
-the message model, which checks the poison of every read, including a hit
-while its fill is outstanding (fault M5).
+P5), the four-cycle forwarding distance (faults P1 and P9), the table write
+at E+10 (fault P6), the victim with an ``RD`` outstanding (the one-way run,
+and fault P8) and the marks that a poison update collects (faults P4 and
+P10). DR-01 is covered by the message model, which checks the poison of
+every read, including a hit while its fill is outstanding (fault M5).
 
 =======================  ======  ==========================================
 Constant                 Value   Note
 =======================  ======  ==========================================
 sets                     1       one bank and one bucket
-ways                     2
-lines                    3       so that a full set evicts
-requests                 3       2 in the run with an injection
+ways                     2       1 in the one-way run
+lines                    3       so that a full set evicts; 2 with one way
+requests                 3       2 with an injection, 4 in the one-way and
+                                 four-request runs
 merge buffer             3
-tracker entries          3
-injections               0       1 in the second run
+tracker entries          3       as many as requests, so it never fills
+injections               0       1 in the run with an injection
 =======================  ======  ==========================================
 
-The model leaves out a second set (so the set compare of the forwarding is
-not checked), single-bit errors and scrubs, chunk masks, the merge-buffer
-chains and poison merge, firmware flush, invalidate and ``QCLEAR``, the
-writeback tracker and ``wbc`` (a pinned record stays pinned), the command,
-response and event queues (the issue permission stands for them) and the
-error events.
+The one-way run is the smallest in which a way with an ``RD`` outstanding
+is evicted and its line then allocated to the same way again, which is what
+the overwritten mark of an allocation is for. With two ways and no
+injection that takes five requests. The four-request run has two ways and no liveness check: its
+state search takes about a minute, and a trial with the liveness check was
+stopped after a further minute with 5.3 million states still unproved.
+
+The model leaves out a second set (so the set compares of the forwarding,
+of the marks and of the fill search are not checked), single-bit errors
+and scrubs, chunk masks (every poisoned completion becomes an update, where
+the design starts one only for new poison), the merge-buffer chains and
+poison merge, firmware flush, invalidate and ``QCLEAR``, the writeback
+tracker and ``wbc`` (a pinned record stays pinned), the command, response
+and event queues (the issue permission stands for them) and the error
+events. Because of the cut sizes, no run has both two ways and a victim
+with an ``RD`` outstanding whose line comes back to the same way, and no run
+has three requests together with an injection.
 
 Results
 -------
 
-Last run of ``make model``, all 17 checks as expected, 5 min 45 s in all
-including 17 compilations of about 10 s each:
+Last run of ``make model``, all 23 checks as expected, 8 min 32 s in all
+including 23 compilations of about 10 s each:
 
-=======================================  ==========  ===========  ======  ========
-Check                                    States      Rules fired  Time    Result
-=======================================  ==========  ===========  ======  ========
-messages (1 way, 4 requests)             1,925,035   5,345,722    2 s     no error
-messages, 2 ways                         1,248,503   3,411,998    1 s     no error
-messages, 5 requests                     26,042,791  75,959,836   47 s    no error
-pipeline (3 requests)                    379,150     1,627,322    55 s    no error
-pipeline, 2 requests and 1 injection     173,139     720,970      20 s    no error
-=======================================  ==========  ===========  ======  ========
+===========================================  ==========  ===========  ======  ========
+Check                                        States      Rules fired  Time    Result
+===========================================  ==========  ===========  ======  ========
+messages (1 way, 4 requests)                 1,992,161   5,529,562    2 s     no error
+messages, 2 ways                             1,248,503   3,411,998    1 s     no error
+messages, 5 requests                         27,768,223  81,184,890   34 s    no error
+pipeline (3 requests)                        236,002     975,980      28 s    no error
+pipeline, 2 requests and 1 injection         111,088     454,824      12 s    no error
+pipeline, 1 way and 4 requests               790,683     3,998,610    82 s    no error
+pipeline, 4 requests, no liveness check      5,329,129   26,838,656   67 s    no error
+===========================================  ==========  ===========  ======  ========
 
-The five-request run needs about 2 GB. Most of the pipeline time is the
-liveness check, which is about ten times the state search.
+The five-request message run needs about 2 GB, the four-request pipeline
+run about 0.5 GB. In the pipeline runs with the liveness check, that check
+takes most of the time.
 
 Each model is also built with a deliberate fault, and the script expects
 every one of them to fail. Fault M3 is ``FAULT: 3`` in the message model,
-P3 the same in the pipeline model. The counterexample found first, and the
-state count at that point, vary with the thread schedule. The table lists
-the error of the last run.
+P3 the same in the pipeline model. M6 runs with 5 requests, P2 in the run
+with an injection and P8 in the one-way run; the others run at the first
+size. The counterexample found first, and the state count at that point,
+vary with the thread schedule. The table lists the error of the last run.
 
-=====  ==================================================  ===============================================
-Fault  Change                                              Reported
-=====  ==================================================  ===============================================
-M1     no writeback hold                                   read returned stale data
-M2     DDR5 queue writes the writeback's poison alone      read mask misses a poisoned chunk
-M3     hold on every writeback of the line                 deadlock
-M4     clean ``UNC_WR`` keeps the line's record            read poison differs from the data it returned
-M5     read hit answered with the tag's poison alone       read mask misses a poisoned chunk
-P1     forwarding from three sources (no second history)   T3 sees a row that differs from the reference
-P2     uncorrectable way re-encoded on a row write         T3 sees a row that differs from the reference
-P3     poisoned completion frees its entry on arrival      invariant "no poison on a clean line" failed
-P4     ``overwritten`` copied when the completion arrives  invariant "no poison on a clean line" failed
-P5     no forwarding from the verdict register             T3 sees a row that differs from the reference
-P6     issue waits for row writes only                     T3 sees tables that differ from the reference
-P7     issue stops while two special operations wait       liveness property "pipeline drains" violated
-=====  ==================================================  ===============================================
+=====  ======================================================  ===============================================
+Fault  Change                                                  Reported
+=====  ======================================================  ===============================================
+M1     no writeback hold                                       read returned stale data
+M2     DDR5 queue writes the writeback's poison alone          read poison differs from the data it returned
+M3     hold on every writeback of the line                     deadlock
+M4     clean ``UNC_WR`` keeps the line's record                read poison differs from the data it returned
+M5     read hit answered with the tag's poison alone           read poison differs from the data it returned
+M6     allocation without the overwritten mark                 read poison differs from the data it returned
+P1     T2 forwarding without the history register              T3 sees a row that differs from the reference
+P2     uncorrectable way re-encoded on a row write             T3 sees a row that differs from the reference
+P3     poisoned completion frees its entry on arrival          invariant "no poison on a clean line" failed
+P4     ``overwritten`` copied when the completion arrives,     invariant "no poison on a clean line" failed
+       no marks added
+P5     no forwarding from the verdict register                 T3 sees a row that differs from the reference
+P6     tables written with the bank at E+11                    T3 sees tables that differ from the reference
+P7     issue stops while two special operations wait           liveness property "pipeline drains" violated
+P8     allocation without the overwritten mark                 invariant "no poison on a clean line" failed
+P9     tables forwarded without the history register           T3 sees tables that differ from the reference
+P10    poison update without the distance-5 mark               invariant "no poison on a clean line" failed
+=====  ======================================================  ===============================================
 
 Findings and decisions
 ----------------------
@@ -210,7 +257,9 @@ wording of the specification or the interface document, the first wording
 is kept as a fault, so the counterexample can be reproduced. Every
 counterexample is the sequence of a directed testbench test. Lines A, B and
 C are in one set. The message-model sequences have one way, the pipeline
-ones two.
+ones two unless stated. Edge n is the model's n-th clock edge, and an
+operation issued at n reads the bank at n+1, takes its verdict at n+4,
+writes the tables and the tracker at n+5 and the bank at n+6.
 
 **Writeback hold (M3).** The specification holds a ``MISS``, ``UNC_RD`` or
 ``UNC_WR`` while its line is anywhere in the writeback tracker. That
@@ -229,8 +278,8 @@ of B evicts it dirty, so A's record stays pinned for its writeback. A clean
 write of A goes uncached (the way waits for B's fill), and a read of A goes
 uncached as well and takes the pinned record as known poison. Both wait for
 the writeback, the write lands, and the read returns its clean line, yet it
-is answered poisoned. A clean ``UNC_WR`` must clear the line's record, as a clean write
-hit does.
+is answered poisoned. A clean ``UNC_WR`` must clear the line's record, as a
+clean write hit does.
 
 **Poison of a writeback in DDR5 (M2).** The DDR5 queue writes the OR of the
 writeback's poison and mask and those stored with the data read out of HBM.
@@ -239,48 +288,98 @@ so with the writeback's flag alone a clean write of A, a memory error on
 its HBM copy, its eviction and a later read of A return corrupt data
 flagged clean.
 
-**Table writes stall issue (P6).** The specification holds issue only while
-the write register writes the bank. A poison update that changes only the
-tables (the tag is already poisoned, or the way was overwritten) then lets
-the next operation issue at once. That operation reads the tables at the
-edge of their write, gets the old word, and takes its verdict five cycles
-after the update, beyond the second history register. Example: a read of A
-misses, a clean write of A hits during the fill, the fill returns poisoned,
-and its update only quarantines the set. A read of another line issued on
-the edge after the update's verdict reads the tables on their write edge
-and allocates instead of going uncached. Issue therefore also waits a cycle
-while the write register writes either table. This costs a bubble only on
-such updates.
+**Victim with an RD outstanding (M6, P8).** Only a fill keeps a way from
+being a victim. A way with an ``RD`` outstanding can be evicted, because the
+``RD`` runs first in the pseudo-channel, but its tracker entry must then be
+marked overwritten by the allocation. Message model, five requests: a read
+of A misses, a second read of A hits during the fill (``RD`` behind
+``MISS``) and the fill completes. A clean write of B takes A's way, and a
+clean write of A takes it back, evicting dirty B. An HBM error hits A before
+the ``RD`` reads it, so the ``RD`` returns new poison. Without the mark its
+poison update finds A in the way and poisons the tag over the clean data of
+the write, and a fifth request, a read of A, is answered poisoned. The
+pipeline model shows the same with one way: a poisoned write of A, a read
+of A (``RD``), a clean write of B and a read of A (``MISS`` with clean
+data), then the ``RD`` completes poisoned. With the old rule, where an
+``RD`` also kept a way from being a victim, P8 passes the one-way run,
+because an allocation then never finds an entry on its way. The
+specification's Uncached paragraph still says "a completion outstanding".
+The models go uncached only when every allocatable way has a fill
+outstanding.
 
-**``overwritten`` is read at the update's verdict (P4).** A read of A
-misses, a clean write of A hits while the fill is outstanding, and the fill
-returns poisoned before the write's verdict. An update that carries the
-``overwritten`` flag as it was when the completion arrived poisons the tag
-over the clean data of the write. The update must read the flag from the
-tracker in T3.
+**Tables written at E+10 (P6, P9).** The first version of the pipeline
+model wrote the tables with the bank at E+11 and so had to hold issue for a
+cycle after a table-only write. The specification now writes the tables one
+edge earlier, with no hold. Example (P6): a read of A is issued at 2 and
+misses, a clean write of A issued at 8 hits during the fill, the fill
+completes poisoned, and its update, issued at 9, only quarantines the set,
+because the write has marked the entry overwritten. A read issued at 14,
+five cycles behind the update, reads the tables at 15. With the tables
+written at 14 it sees the quarantine. Written at 15 (P6), it reads the old
+word on the write edge, no register holds the update any more, and a miss
+would allocate instead of going uncached. The read four cycles behind a
+writer reads on the write edge and takes the new tables from the history
+register in T2. Without that source (P9), a read of A issued at 6, four
+cycles behind a poisoned write of A that allocates, misses the new record.
+
+**``overwritten`` at the update's verdict (P4, P10).** A poison update takes
+its entry's flag when it issues and adds the marks of the operations still
+ahead of it, distances 1 to 5. The tracker is written at E+10, so the mark
+of an operation five cycles ahead reaches it at the edge the update issues,
+too late for the update, and the history register still holds it when the
+update is in its read stage. Example (P10): a read of A issued at 2 misses
+with a poisoned fill, a clean write of A issued at 4 hits during the fill,
+the fill completes at 8, and the update issues at 9. Without the distance-5
+mark the update poisons A's tag over the clean data of the write. P4, which
+copies the flag when the completion arrives and adds no marks, fails the
+same way whenever the write's verdict comes after the completion.
 
 **Mask of a poisoned line without its record.** A bucket holds one record,
 so a poisoned line can be cached without one: a poisoned write of C takes
 the record, a poisoned write of A finds it taken, and a clean write of C
-frees it. The specification says a record is kept for every poisoned line
-while it is cached, which cannot hold here. A poisoned way whose line does
-not hold the bucket's record reports mask ``0xFF``, whether the record
-belongs to another line or the bucket is empty.
+frees it. A poisoned way whose line does not hold the bucket's record
+reports mask ``0xFF``, whether the record belongs to another line or the
+bucket is empty.
 
 These choices were made for the models, and the RTL follows them:
 
-* The dirty bits, the tracker and the round-robin pointer are written at the
-  verdict edge, so the next operation's T3 sees them without forwarding. An
-  RTL that writes the tracker a cycle later must bypass the verdict
-  register into the busy-way search.
+* The dirty bits and the round-robin pointer are written at the verdict
+  edge, so the next operation's T3 sees them without forwarding. The
+  tracker is written at E+10, and the search for ways with a fill
+  outstanding adds the fill in the verdict register.
 * A read miss allocates its tag with poison 0, and the fill's poison update
   sets it.
 * A poison update frees its tracker entry when it moves into the write
-  register, whether or not it changed the row.
-* A victim is never a way with any completion outstanding, ``RD`` as well
-  as ``MISS``.
+  register (E+10), whether or not it changed the row. The specification's
+  "when its row is written" is one edge later, and either works.
+* Forwarding in T2 takes three registers, the verdict register for
+  distance 2, the write register for 3 and the history register for 4. The
+  specification names only the write and history registers.
 
 With the hold in place, dropping the record's poison from the known poison
 of a read miss changed no result at four requests, because the completion
 already returns the writeback's poison and mask. The model keeps it as the
 specification states it.
+
+Changes from the first version
+------------------------------
+
+* Victim: only a ``MISS`` entry keeps a way from being a victim, in both
+  models. The allocation's overwritten mark, which could not matter before,
+  is now checked by faults M6 and P8, and a one-way pipeline run was added
+  in which the case is reached.
+* Tables: written at E+10, one edge before the bank, with no issue hold for
+  table-only writes. The hold and its fault (the old P6) are gone. P6 now
+  writes the tables one edge late, and P9 drops the history register from
+  the table forwarding.
+* Forwarding: T2 takes distances 2 to 4 from the verdict, write and history
+  registers and T3 distance 1 from the verdict register, as in the RTL. The
+  second history register of the first version is gone. P1 now drops the
+  history register in T2.
+* Tracker: written at E+10 instead of at the verdict edge. A poison update
+  takes the flag at issue and ORs the marks of distances 1 to 5 (fault P10
+  drops distance 5). It used to read the tracker in T3.
+* Sizes: the tracker has as many entries as there are requests, and a
+  four-request run without the liveness check was added. The three-request
+  run fell from 379,150 to 236,002 states: one history register fewer, and
+  a write register that keeps only rows, tables and marks.

@@ -103,10 +103,10 @@ hold: the one operation that reads a table on its write edge, issued four
 cycles later, takes the new contents from the history register in T2. An
 operation that reads the same set up to four cycles later has read the old
 row. Four older operations can therefore hold a newer row. Those two to four
-cycles older are already in the write register and the history register
-when an operation is in T2, so T2 replaces its row with the youngest of them
-that matches its set; T3 then compares the set with the verdict register (one
-cycle older) and redoes the compare on a forwarded row. An operation five cycles younger cannot exist, because the bank was
+cycles older are in the verdict register, the write register and the history
+register when an operation is in T2, so T2 replaces its row with the youngest
+of them that matches its set; T3 then compares the set with the verdict
+register (one cycle older) and redoes the compare on a forwarded row. An operation five cycles younger cannot exist, because the bank was
 busy with the write in its read cycle. A forwarded row carries a per-way UE
 flag. The tables have the same forwarding of their own writes, over their
 occupancy flops as well.
@@ -141,7 +141,7 @@ Miss in a set that is not quarantined
 Uncached
     The request is served without allocation (``UNC_RD`` with a completion,
     or ``UNC_WR`` answered at once) when the set is quarantined or every
-    allocatable way has a completion outstanding.
+    allocatable way has a fill outstanding.
 
 Completion tracker
 ~~~~~~~~~~~~~~~~~~

@@ -20,7 +20,8 @@ const
   -- as specified, 1 drops the writeback hold, 2 lets the DDR5 queue write
   -- the partition's poison flag alone, 3 holds on every writeback of the
   -- line instead of the older ones, 4 lets a clean UNC_WR keep the line's
-  -- record, 5 answers a read hit with the tag's poison alone.
+  -- record, 5 answers a read hit with the tag's poison alone, 6 allocates
+  -- without marking the way's tracker entries overwritten.
   FAULT: 0;
 
 type
@@ -226,15 +227,17 @@ begin
   return exists w: Way do tag[w].valid & tag[w].line = line end;
 end;
 
+-- Only a fill keeps a way from being a victim. A way with an RD
+-- outstanding may be taken: the RD runs first in the pseudo-channel.
 function WayBusy(way: Way): boolean;
 begin
   return exists t: TrackerIndex do
-    tracker[t].valid & tracker[t].kind != K_UNC & tracker[t].way = way
+    tracker[t].valid & tracker[t].kind = K_MISS & tracker[t].way = way
   end;
 end;
 
--- First invalid way with no completion outstanding, else any valid one
--- with none outstanding (the round-robin pointer is left free).
+-- First invalid way with no fill outstanding, else any valid one with
+-- none outstanding (the round-robin pointer is left free).
 function VictimAllowed(way: Way): boolean;
 begin
   if WayBusy(way) then
@@ -601,7 +604,9 @@ ruleset victim: Way do
         if tag[w].valid then
           Evict(w);
         end;
-        MarkOverwritten(w);
+        if FAULT != 6 then
+          MarkOverwritten(w);
+        end;
         tag[w].valid := true;
         tag[w].line := r.line;
         if r.write then

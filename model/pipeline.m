@@ -5,17 +5,19 @@ const
   WAY_COUNT: 2;
   REQUEST_COUNT: 3;
   MB_DEPTH: 3;
-  TRACKER_ENTRIES: 3;
+  TRACKER_ENTRIES: REQUEST_COUNT;
   SPECIAL_SLOTS: 4;
   INJECT_BUDGET: 0;
 
   -- Deliberate faults for the self-test of run_models.sh: 0 is the design
-  -- as specified, 1 forwards from three sources only, 2 re-encodes an
-  -- uncorrectable way on a row write, 3 frees a poisoned completion's
-  -- tracker entry when it arrives, 4 takes the overwritten flag when the
-  -- completion arrives instead of at the update's verdict, 5 forwards
-  -- without the verdict register, 6 holds issue for row writes only, 7
-  -- stops issuing while two special operations wait.
+  -- as specified, 1 forwards in T2 without the history register, 2
+  -- re-encodes an uncorrectable way on a row write, 3 frees a poisoned
+  -- completion's tracker entry when it arrives, 4 takes the overwritten
+  -- flag when the completion arrives and adds no marks, 5 forwards without
+  -- the verdict register, 6 writes the tables with the bank one edge late,
+  -- 7 stops issuing while two special operations wait, 8 allocates without
+  -- marking the way's tracker entries overwritten, 9 forwards the tables
+  -- without the history register, 10 misses the distance-5 mark.
   FAULT: 0;
 
 type
@@ -53,6 +55,14 @@ type
     quarantined: boolean;
   end;
 
+  -- Tracker entry taken at E+10
+  Allocation: record
+    kind: EntryKind;
+    way: Way;
+    line: Line;
+    poisoned: boolean;
+  end;
+
   -- issue, read, T1, T2
   Stage: record
     valid: boolean;
@@ -61,7 +71,8 @@ type
     tables: Tables;
   end;
 
-  -- verdict and write registers, and the two history registers
+  -- verdict, write and history registers. mark names the way whose
+  -- tracker entries the operation sets overwritten.
   Result: record
     valid: boolean;
     op: Op;
@@ -69,6 +80,10 @@ type
     tableWrite: boolean;
     row: Row;
     tables: Tables;
+    mark: boolean;
+    markWay: Way;
+    track: boolean;
+    allocation: Allocation;
   end;
 
   -- held follows the specified free point and valid is what allocation
@@ -96,6 +111,8 @@ var
   -- flops written at the verdict edge
   dirty: array[Way] of boolean;
   pointer: Way;
+
+  -- written at E+10
   tracker: array[TrackerIndex] of TrackerEntry;
 
   -- merge buffer and special operations, oldest first
@@ -111,8 +128,7 @@ var
   t2Stage: Stage;
   verdictRegister: Result;
   writeRegister: Result;
-  history1: Result;
-  history2: Result;
+  history: Result;
 
   -- completions in pseudo-channel order
   completionOrder: array[TrackerIndex] of TrackerIndex;
@@ -189,18 +205,33 @@ begin
   return tables.recordValid & tables.recordLine = line;
 end;
 
+
+-- Tracker
+
+-- Fill entry taken by the verdict register at the next edge
+function PendingFill(way: Way): boolean;
+begin
+  return verdictRegister.valid & verdictRegister.track
+       & verdictRegister.allocation.kind = K_MISS
+       & verdictRegister.allocation.way = way;
+end;
+
+-- Only a fill keeps a way from being a victim. A way with an RD
+-- outstanding may be taken: the RD runs first in the pseudo-channel.
 function WayBusy(way: Way): boolean;
 begin
-  return exists t: TrackerIndex do
-    tracker[t].valid & tracker[t].kind != K_UNC & tracker[t].way = way
-  end;
+  return PendingFill(way)
+       | exists t: TrackerIndex do
+           tracker[t].valid & tracker[t].kind = K_MISS & tracker[t].way = way
+         end;
 end;
 
 function HeldOn(way: Way): boolean;
 begin
-  return exists t: TrackerIndex do
-    tracker[t].held & tracker[t].kind = K_MISS & tracker[t].way = way
-  end;
+  return PendingFill(way)
+       | exists t: TrackerIndex do
+           tracker[t].held & tracker[t].kind = K_MISS & tracker[t].way = way
+         end;
 end;
 
 function FreeEntry(): TrackerIndex;
@@ -233,26 +264,64 @@ begin
   end;
 end;
 
-procedure Track(kind: EntryKind; way: Way; line: Line; poisoned: boolean);
+procedure Track(a: Allocation);
 var t: TrackerIndex;
 begin
   t := FreeEntry();
   tracker[t].valid := true;
   tracker[t].held := true;
-  tracker[t].kind := kind;
-  if kind != K_UNC then
-    tracker[t].way := way;
+  tracker[t].kind := a.kind;
+  if a.kind != K_UNC then
+    tracker[t].way := a.way;
     tracker[t].overwritten := false;
   end;
-  tracker[t].line := line;
-  tracker[t].poisoned := poisoned;
+  tracker[t].line := a.line;
+  tracker[t].poisoned := a.poisoned;
   completionOrder[completionCount] := t;
   completionCount := completionCount + 1;
 end;
 
+procedure SetTrack(var result: Result; kind: EntryKind; way: Way; line: Line; poisoned: boolean);
+begin
+  result.track := true;
+  result.allocation.kind := kind;
+  if kind != K_UNC then
+    result.allocation.way := way;
+  end;
+  result.allocation.line := line;
+  result.allocation.poisoned := poisoned;
+end;
 
--- The victim is the first invalid way with no completion outstanding, else
--- the way at or after the round-robin pointer among valid ways with none.
+procedure SetMark(var result: Result; way: Way);
+begin
+  result.mark := true;
+  result.markWay := way;
+end;
+
+-- An operation ahead of a poison update marks the way of its entry
+function Marks(source: Result; op: Op): boolean;
+begin
+  if !source.valid then
+    return false;
+  end;
+  if !source.mark then
+    return false;
+  end;
+  return source.markWay = tracker[op.entry].way;
+end;
+
+-- A poison update of an RD or MISS entry judges overwritten at its verdict
+function Judged(op: Op): boolean;
+begin
+  if op.kind != UPDATE | FAULT = 4 then
+    return false;
+  end;
+  return tracker[op.entry].kind != K_UNC;
+end;
+
+
+-- The victim is the first invalid way with no fill outstanding, else the
+-- way at or after the round-robin pointer among valid ways with none.
 -- Uncorrectable ways are never victims.
 function HasVictim(row: Row): boolean;
 begin
@@ -278,15 +347,18 @@ begin
 end;
 
 
--- Verdict. Takes the row and tables that the operation sees, returns the
--- new ones and updates the flops that are written at the verdict edge.
-procedure Decide(op: Op; var row: Row; var tables: Tables; fillPoison: boolean);
+-- Verdict. Takes the row and tables that the operation sees and returns
+-- the new ones. Dirty bits and the pointer are written here, and the
+-- tracker writes go into the verdict register for E+10.
+procedure Decide(op: Op; var row: Row; var tables: Tables; fillPoison: boolean;
+                 var result: Result);
 var hit: boolean;
 var h: Way;
 var v: Way;
 var apply: boolean;
-var overwritten: boolean;
 begin
+  result.mark := false;
+  result.track := false;
   switch op.kind
   case LOOKUP:
     if exists w: Way do row[w].ue end then
@@ -312,9 +384,9 @@ begin
         elsif RecordHolds(tables, op.line) then
           ClearRecord(tables);
         end;
-        MarkOverwritten(h);
+        SetMark(result, h);
       else
-        Track(K_RD, h, op.line, hbm[h].poison);
+        SetTrack(result, K_RD, h, op.line, hbm[h].poison);
       end;
 
     elsif !tables.quarantined & HasVictim(row) then
@@ -329,7 +401,9 @@ begin
           end;
         end;
       end;
-      MarkOverwritten(v);
+      if FAULT != 8 then
+        SetMark(result, v);
+      end;
       if HeldOn(v) then
         error "way allocated while a fill is outstanding on it";
       end;
@@ -349,11 +423,11 @@ begin
         dirty[v] := false;
         row[v].poison := false;
         hbm[v].poison := fillPoison;
-        Track(K_MISS, v, op.line, fillPoison);
+        SetTrack(result, K_MISS, v, op.line, fillPoison);
       end;
 
     elsif !op.write then
-      Track(K_UNC, 0, op.line, fillPoison);
+      SetTrack(result, K_UNC, 0, op.line, fillPoison);
     end;
 
   case UPDATE:
@@ -363,12 +437,7 @@ begin
         error "poison update for a free tracker entry";
       end;
       if e.kind != K_UNC then
-        if FAULT = 4 then
-          overwritten := op.overwritten;
-        else
-          overwritten := e.overwritten;
-        end;
-        apply := !overwritten & Usable(row[e.way]);
+        apply := !op.overwritten & Usable(row[e.way]);
         if apply then
           apply := row[e.way].line = e.line;
         end;
@@ -385,49 +454,41 @@ begin
 end;
 
 
--- Forwarding into T3, youngest writer first
-procedure Forward(var row: Row; var tables: Tables);
+-- T2 forwarding, youngest first: verdict register (distance 2), write
+-- register (3), history register (4)
+procedure ForwardT2(var row: Row; var tables: Tables;
+                    vd: Result; wr: Result; hist: Result);
 var rowDone: boolean;
 var tablesDone: boolean;
 begin
   rowDone := false;
   tablesDone := false;
-  if verdictRegister.valid & FAULT != 5 then
-    if verdictRegister.rowWrite then
-      row := verdictRegister.row;
+  if vd.valid then
+    if vd.rowWrite then
+      row := vd.row;
       rowDone := true;
     end;
-    if verdictRegister.tableWrite then
-      tables := verdictRegister.tables;
+    if vd.tableWrite then
+      tables := vd.tables;
       tablesDone := true;
     end;
   end;
-  if writeRegister.valid then
-    if writeRegister.rowWrite & !rowDone then
-      row := writeRegister.row;
+  if wr.valid then
+    if wr.rowWrite & !rowDone then
+      row := wr.row;
       rowDone := true;
     end;
-    if writeRegister.tableWrite & !tablesDone then
-      tables := writeRegister.tables;
+    if wr.tableWrite & !tablesDone then
+      tables := wr.tables;
       tablesDone := true;
     end;
   end;
-  if history1.valid then
-    if history1.rowWrite & !rowDone then
-      row := history1.row;
-      rowDone := true;
+  if hist.valid & FAULT != 1 then
+    if hist.rowWrite & !rowDone then
+      row := hist.row;
     end;
-    if history1.tableWrite & !tablesDone then
-      tables := history1.tables;
-      tablesDone := true;
-    end;
-  end;
-  if history2.valid & FAULT != 1 then
-    if history2.rowWrite & !rowDone then
-      row := history2.row;
-    end;
-    if history2.tableWrite & !tablesDone then
-      tables := history2.tables;
+    if hist.tableWrite & !tablesDone & FAULT != 9 then
+      tables := hist.tables;
     end;
   end;
 end;
@@ -464,33 +525,64 @@ begin
 end;
 
 
--- One core-clock edge
+-- One core-clock edge. Every stage computes from the state before the edge
+-- (the copies vd, wr, hist and the tracker), and the registers load after.
 procedure Clock(arrival: 0..3; arrivalLine: Line; complete: boolean; allow: boolean;
                 fillPoison: boolean; inject: 0..WAY_COUNT);
+var vd: Result;
+var wr: Result;
+var hist: Result;
 var next: Result;
+var nextT1: Stage;
+var nextT2: Stage;
 var row: Row;
 var tables: Tables;
 var t: TrackerIndex;
 var op: Op;
 var bankFree: boolean;
+var issueFlag: boolean;
 var readRow: Row;
 var readTables: Tables;
 begin
-  -- T3 and verdict
+  vd := verdictRegister;
+  wr := writeRegister;
+  hist := history;
+
+  -- tracker flag for an update that issues at this edge
+  if specialCount > 0 then
+    if Judged(special[0]) then
+      issueFlag := tracker[special[0].entry].overwritten;
+    end;
+  end;
+
+  -- T3: compare with the verdict register (distance 1), then the verdict
   ClearResult(next);
   if t2Stage.valid then
     row := t2Stage.row;
     tables := t2Stage.tables;
-    Forward(row, tables);
+    op := t2Stage.op;
+    if vd.valid & FAULT != 5 then
+      if vd.rowWrite then
+        row := vd.row;
+      end;
+      if vd.tableWrite then
+        tables := vd.tables;
+      end;
+    end;
+    if Judged(op) then
+      if Marks(vd, op) then
+        op.overwritten := true;
+      end;
+    end;
     if !SameRow(row, refRow) then
       error "T3 sees a row that differs from the reference";
     end;
     if !SameTables(tables, refTables) then
       error "T3 sees tables that differ from the reference";
     end;
-    Decide(t2Stage.op, refRow, refTables, fillPoison);
+    Decide(op, refRow, refTables, fillPoison, next);
     next.valid := true;
-    next.op := t2Stage.op;
+    next.op := op;
     next.row := refRow;
     next.tables := refTables;
     next.rowWrite := !SameRow(row, refRow);
@@ -501,22 +593,45 @@ begin
     if !next.tableWrite then
       undefine next.tables;
     end;
+    if !next.mark then
+      undefine next.markWay;
+    end;
+    if !next.track then
+      undefine next.allocation;
+    end;
+  end;
+
+  -- T2: forwarding from distances 2 to 4, and their marks
+  ClearStage(nextT2);
+  if t1Stage.valid then
+    nextT2 := t1Stage;
+    ForwardT2(nextT2.row, nextT2.tables, vd, wr, hist);
+    if Judged(nextT2.op) then
+      if Marks(vd, nextT2.op) | Marks(wr, nextT2.op) | Marks(hist, nextT2.op) then
+        nextT2.op.overwritten := true;
+      end;
+    end;
+  end;
+
+  -- T1: the mark of distance 5, from the history register
+  ClearStage(nextT1);
+  if readStage.valid then
+    nextT1 := readStage;
+    if Judged(nextT1.op) & FAULT != 10 then
+      if Marks(hist, nextT1.op) then
+        nextT1.op.overwritten := true;
+      end;
+    end;
   end;
 
   -- The bank cannot read and write at one edge. Issue select keeps them
   -- apart, so the read below always sees the bank before this edge.
-  if issueStage.valid & writeRegister.valid then
-    if writeRegister.rowWrite then
+  if issueStage.valid & wr.valid then
+    if wr.rowWrite then
       error "bank read and write at one edge";
     end;
   end;
-  -- A write of either table also holds issue for a cycle. Its table read
-  -- would otherwise land on the write edge, return the old word, and come
-  -- five cycles behind the writer, beyond the last history register.
-  bankFree := !(verdictRegister.valid & (verdictRegister.rowWrite | verdictRegister.tableWrite));
-  if FAULT = 6 then
-    bankFree := !(verdictRegister.valid & verdictRegister.rowWrite);
-  end;
+  bankFree := !(vd.valid & vd.rowWrite);
 
   -- macro read, where a table read on its write edge returns the old word
   if issueStage.valid then
@@ -524,44 +639,55 @@ begin
     readTables := tableMemory;
   end;
 
-  -- macro write from the write register
-  if writeRegister.valid then
-    if writeRegister.rowWrite then
-      bank := writeRegister.row;
+  -- tables at E+10 from the verdict register, bank at E+11 from the write
+  -- register
+  if FAULT = 6 then
+    if wr.valid & wr.tableWrite then
+      tableMemory := wr.tables;
     end;
-    if writeRegister.tableWrite then
-      tableMemory := writeRegister.tables;
-    end;
+  elsif vd.valid & vd.tableWrite then
+    tableMemory := vd.tables;
+  end;
+  if wr.valid & wr.rowWrite then
+    bank := wr.row;
   end;
 
-  -- history registers keep what was written at the last two edges
-  history2 := history1;
-  if writeRegister.valid & (writeRegister.rowWrite | writeRegister.tableWrite) then
-    history1 := writeRegister;
-    undefine history1.op;
-  else
-    ClearResult(history1);
-  end;
+  -- history register keeps what the write register held
+  history := wr;
 
-  -- verdict register to write register, where an update frees its entry
-  writeRegister := verdictRegister;
-  if writeRegister.valid then
-    if writeRegister.rowWrite then
-      Encode(writeRegister.row);
+  -- E+10: tracker marks, then the new entry, and an update frees its entry
+  if vd.valid then
+    if vd.mark then
+      MarkOverwritten(vd.markWay);
     end;
-    if writeRegister.op.kind = UPDATE & FAULT != 3 then
-      Release(writeRegister.op.entry);
-    elsif writeRegister.op.kind = UPDATE then
-      tracker[writeRegister.op.entry].held := false;
-      if !tracker[writeRegister.op.entry].valid then
-        Release(writeRegister.op.entry);
+    if vd.track then
+      Track(vd.allocation);
+    end;
+    if vd.op.kind = UPDATE & FAULT != 3 then
+      Release(vd.op.entry);
+    elsif vd.op.kind = UPDATE then
+      tracker[vd.op.entry].held := false;
+      if !tracker[vd.op.entry].valid then
+        Release(vd.op.entry);
       end;
     end;
   end;
-  verdictRegister := next;
 
-  t2Stage := t1Stage;
-  t1Stage := readStage;
+  -- verdict register to write register, kept only for a write or a mark
+  if vd.valid & (vd.rowWrite | vd.tableWrite | vd.mark) then
+    writeRegister := vd;
+    undefine writeRegister.op;
+    writeRegister.track := false;
+    undefine writeRegister.allocation;
+    if writeRegister.rowWrite then
+      Encode(writeRegister.row);
+    end;
+  else
+    ClearResult(writeRegister);
+  end;
+  verdictRegister := next;
+  t2Stage := nextT2;
+  t1Stage := nextT1;
   if issueStage.valid then
     readStage := issueStage;
     readStage.row := readRow;
@@ -579,6 +705,9 @@ begin
     if specialCount > 0 then
       issueStage.valid := true;
       issueStage.op := special[0];
+      if Judged(special[0]) then
+        issueStage.op.overwritten := issueFlag;
+      end;
       for k: 0..SPECIAL_SLOTS-1 do
         if k + 1 < specialCount then
           special[k] := special[k + 1];
@@ -656,7 +785,7 @@ function Busy(): boolean;
 begin
   return mergeCount > 0 | specialCount > 0 | completionCount > 0
        | issueStage.valid | readStage.valid | t1Stage.valid | t2Stage.valid
-       | verdictRegister.valid | writeRegister.valid | history1.valid | history2.valid;
+       | verdictRegister.valid | writeRegister.valid | history.valid;
 end;
 
 
@@ -688,8 +817,7 @@ begin
   ClearStage(t2Stage);
   ClearResult(verdictRegister);
   ClearResult(writeRegister);
-  ClearResult(history1);
-  ClearResult(history2);
+  ClearResult(history);
   undefine completionOrder;
   completionCount := 0;
   arrived := 0;
@@ -728,10 +856,15 @@ invariant "no poison on a clean line"
 invariant "no poison lost"
   forall w: Way do
     (Usable(refRow[w]) & hbm[w].poison & !refRow[w].poison)
-    -> exists t: TrackerIndex do
-         tracker[t].held & tracker[t].kind != K_UNC & tracker[t].way = w
-         & tracker[t].line = refRow[w].line & tracker[t].poisoned
-       end
+    -> (exists t: TrackerIndex do
+          tracker[t].held & tracker[t].kind != K_UNC & tracker[t].way = w
+          & tracker[t].line = refRow[w].line & tracker[t].poisoned
+        end
+        | (verdictRegister.valid & verdictRegister.track
+           & verdictRegister.allocation.kind != K_UNC
+           & verdictRegister.allocation.way = w
+           & verdictRegister.allocation.line = refRow[w].line
+           & verdictRegister.allocation.poisoned))
   end;
 
 invariant "record belongs to a poisoned line"

@@ -89,20 +89,26 @@ check messages messages stuck pass
 check messages_2way messages stuck pass 's/WAY_COUNT: 1;/WAY_COUNT: 2;/'
 check messages_5req messages stuck pass 's/REQUEST_COUNT: 4;/REQUEST_COUNT: 5;/'
 
-# Pipeline model: three requests, then two requests and one error injection
+# Pipeline model: three requests; two requests and one error injection;
+# one way and four requests, where a way with an RD outstanding is evicted
+# and its line allocated again; four requests without the liveness check
+one_way=('s/WAY_COUNT: 2;/WAY_COUNT: 1;/' 's/LINE_COUNT: 3;/LINE_COUNT: 2;/' 's/REQUEST_COUNT: 3;/REQUEST_COUNT: 4;/')
+inject=('s/REQUEST_COUNT: 3;/REQUEST_COUNT: 2;/' 's/INJECT_BUDGET: 0;/INJECT_BUDGET: 1;/')
 check pipeline pipeline off pass
-check pipeline_inject pipeline off pass \
-  's/REQUEST_COUNT: 3;/REQUEST_COUNT: 2;/' 's/INJECT_BUDGET: 0;/INJECT_BUDGET: 1;/'
+check pipeline_inject pipeline off pass "${inject[@]}"
+check pipeline_1way pipeline off pass "${one_way[@]}"
+check pipeline_4req pipeline off pass 's/REQUEST_COUNT: 3;/REQUEST_COUNT: 4;/' '/^liveness/,/;$/d'
 
 # Every deliberate fault must be caught
 for fault in 1 2 3 4 5; do
   check "messages_fault$fault" messages stuck fail "s/FAULT: 0;/FAULT: $fault;/"
 done
-for fault in 1 3 4 5 6 7; do
+check messages_fault6 messages stuck fail 's/FAULT: 0;/FAULT: 6;/' 's/REQUEST_COUNT: 4;/REQUEST_COUNT: 5;/'
+for fault in 1 3 4 5 6 7 9 10; do
   check "pipeline_fault$fault" pipeline off fail "s/FAULT: 0;/FAULT: $fault;/"
 done
-check pipeline_fault2 pipeline off fail \
-  's/FAULT: 0;/FAULT: 2;/' 's/REQUEST_COUNT: 3;/REQUEST_COUNT: 2;/' 's/INJECT_BUDGET: 0;/INJECT_BUDGET: 1;/'
+check pipeline_fault2 pipeline off fail 's/FAULT: 0;/FAULT: 2;/' "${inject[@]}"
+check pipeline_fault8 pipeline off fail 's/FAULT: 0;/FAULT: 8;/' "${one_way[@]}"
 
 echo "model: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
