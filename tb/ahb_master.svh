@@ -1,10 +1,12 @@
 // AHB-Lite master, one transfer at a time
 
 static task ahb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
-                          output logic [31:0] rdata, output bit error, output int waits, output bit aborted);
+                       output logic [31:0] rdata, output bit error, output int waits, output bit aborted,
+                       input bit offer = 1'b0);
   while (ahb_busy)
     @(hclk_fall);
   ahb_busy = 1'b1;
+  ahb_request_offer = offer;
   ahb_request_write = write;
   ahb_request_addr = addr;
   ahb_request_wdata = wdata;

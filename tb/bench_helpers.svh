@@ -59,12 +59,14 @@ endtask
 // Both fabric ports ready, as after the reset-time initialization
 static task wait_ready(input string what, input int limit = 3000);
   longint start;
+  bit given_up;
   start = cycle;
-  while (!(fab_req_ready[0] && fab_req_ready[1])) begin
+  given_up = 1'b0;
+  while (!(fab_req_ready[0] && fab_req_ready[1]) && !given_up) begin
     @(core_sampled);
     if (cycle - start > limit) begin
       bench_fail($sformatf("%s: fabric ports not ready after %0d cycles", what, limit));
-      break;
+      given_up = 1'b1;
     end
   end
 endtask
@@ -73,15 +75,17 @@ endtask
 // Background traffic holds off meanwhile.
 static task wait_quiet(input int quiet = 30, input int limit = 20000);
   longint start;
+  bit done;
   start = cycle;
   quiet_waiters = quiet_waiters + 1;
-  forever begin
+  done = 1'b0;
+  while (!done) begin
     @(core_sampled);
-    if (outstanding_requests() == 0 && models_idle() && cycle - last_activity >= quiet)
-      break;
-    if (cycle - start > limit) begin
+    if (outstanding_requests() == 0 && models_idle() && cycle - last_activity >= quiet) begin
+      done = 1'b1;
+    end else if (cycle - start > limit) begin
       bench_fail($sformatf("block not quiet after %0d cycles (%0d requests outstanding)", limit, outstanding_requests()));
-      break;
+      done = 1'b1;
     end
   end
   quiet_waiters = quiet_waiters - 1;
@@ -89,24 +93,28 @@ endtask
 
 static task wait_answered(input int seq, input int limit = 5000);
   longint start;
+  bit given_up;
   start = cycle;
-  while (!requests[seq].answered) begin
+  given_up = 1'b0;
+  while (!requests[seq].answered && !given_up) begin
     @(core_sampled);
     if (cycle - start > limit) begin
       bench_fail($sformatf("fab%0d request to %h not answered after %0d cycles", requests[seq].port, requests[seq].addr, limit));
-      break;
+      given_up = 1'b1;
     end
   end
 endtask
 
 static task wait_accepted(input int seq, input int limit = 5000);
   longint start;
+  bit given_up;
   start = cycle;
-  while (!requests[seq].accepted) begin
+  given_up = 1'b0;
+  while (!requests[seq].accepted && !given_up) begin
     @(core_sampled);
     if (cycle - start > limit) begin
       bench_fail($sformatf("fab%0d request to %h not accepted after %0d cycles", requests[seq].port, requests[seq].addr, limit));
-      break;
+      given_up = 1'b1;
     end
   end
 endtask
@@ -176,20 +184,22 @@ endtask
 static task wait_op_done(input string what, input int limit = 20000);
   logic [31:0] status;
   longint start;
+  bit done;
   start = cycle;
-  forever begin
+  done = 1'b0;
+  while (!done) begin
     read_status(status);
-    if (!status[STATUS_OP_BUSY])
-      break;
-    if (cycle - start > limit) begin
+    if (!status[STATUS_OP_BUSY]) begin
+      done = 1'b1;
+    end else if (cycle - start > limit) begin
       bench_fail($sformatf("%s: OP_BUSY still set after %0d cycles", what, limit));
-      break;
+      done = 1'b1;
     end
   end
 endtask
 
 static task firmware_op(input logic [2:0] kind, input int part, input int set, input int way,
-                           input logic [31:0] flip = 32'h0);
+                        input logic [31:0] flip = 32'h0);
   logic [31:0] op;
   if (kind == FW_INJECT)
     ahb_write(REG_OP_FLIP, flip);
@@ -201,14 +211,16 @@ endtask
 static task wait_status_idle(input string what, input int limit = 20000);
   logic [31:0] status;
   longint start;
+  bit done;
   start = cycle;
-  forever begin
+  done = 1'b0;
+  while (!done) begin
     read_status(status);
-    if (status[STATUS_IDLE])
-      break;
-    if (cycle - start > limit) begin
+    if (status[STATUS_IDLE]) begin
+      done = 1'b1;
+    end else if (cycle - start > limit) begin
       bench_fail($sformatf("%s: STATUS.IDLE not set after %0d cycles", what, limit));
-      break;
+      done = 1'b1;
     end
   end
 endtask
@@ -290,7 +302,7 @@ endfunction
 
 // Response checks
 static function void expect_response(input int seq, input bit hit, input bit poison, input logic [7:0] mask,
-                                        input string what);
+                                     input string what);
   bench_check(requests[seq].answered, $sformatf("%s: no response", what));
   if (requests[seq].answered)
     bench_check(requests[seq].rsp_hit == hit && requests[seq].rsp_poison == poison && requests[seq].rsp_mask == mask,
@@ -300,7 +312,7 @@ endfunction
 
 // The command that a request caused, found by its line after a mark
 static function void expect_command(input int seq, input int from, input logic [2:0] op, input int way,
-                                       input string what);
+                                    input string what);
   int index;
   index = find_command(from, partition_of(requests[seq].addr), local_address(requests[seq].addr));
   bench_check(index >= 0, $sformatf("%s: no command seen", what));
@@ -326,13 +338,13 @@ static task read_line(input int port, input logic [32:0] line, output int seq);
 endtask
 
 static task write_line(input int port, input logic [32:0] line, input bit poison, input logic [7:0] mask,
-                          output int seq);
+                       output int seq);
   seq = issue(port, line, 1'b1, poison, mask);
   wait_answered(seq);
 endtask
 
 static task background_start(input int port, input int percent, input int write_percent = 50,
-                                input int partitions = 4'hF);
+                             input int partitions = 4'hF);
   background_percent[port] = percent;
   background_write_percent = write_percent;
   background_partitions = partitions;

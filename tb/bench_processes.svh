@@ -19,7 +19,7 @@ always @(hclk_fall)
   if (ahb_armed && !hresetn && !ahb_hreadyout)
     bench::bench_fail("ahb_hreadyout low while hresetn is asserted");
 
-always @(negedge hresetn)
+always @(negedge hresetn_pin)
   if (ahb_armed) begin
     #(0.01);
     bench::bench_check(ahb_hreadyout === 1'b1, "ahb_hreadyout not high at once when hresetn asserts");
@@ -31,6 +31,7 @@ always @(negedge hresetn)
 initial begin : ahb_server
   bit error_first;
   bit address_taken;
+  bit data_done;
   string what;
   forever begin
     wait (ahb_request_pending);
@@ -49,6 +50,18 @@ initial begin : ahb_server
     ahb_haddr = ahb_request_addr;
     ahb_hwrite = ahb_request_write;
     ahb_hsize = 3'b010;
+
+    // An offered transfer is driven for one address and one data cycle
+    // whatever the slave answers, as a master would while hresetn is low
+    if (ahb_request_offer) begin
+      @(hclk_fall);
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+      ahb_hwdata = ahb_request_wdata;
+      @(hclk_fall);
+      ahb_result_aborted = 1'b1;
+    end
+
     while (!address_taken && !ahb_result_aborted) begin
       if (!hresetn)
         ahb_result_aborted = 1'b1;
@@ -63,7 +76,8 @@ initial begin : ahb_server
     ahb_haddr = bench::random32() & 12'hFFF;
     ahb_hwrite = bench::random32() & 1;
     ahb_hwdata = ahb_request_write ? ahb_request_wdata : bench::random32();
-    while (!ahb_result_aborted) begin
+    data_done = 1'b0;
+    while (!ahb_result_aborted && !data_done) begin
       if (!hresetn) begin
         ahb_result_aborted = 1'b1;
       end else if (ahb_hreadyout) begin
@@ -73,7 +87,7 @@ initial begin : ahb_server
           bench::bench_check(error_first, {what, ": ERROR without its first cycle"});
         else
           bench::bench_check(!error_first, {what, ": ERROR first cycle not followed by ERROR"});
-        break;
+        data_done = 1'b1;
       end else begin
         if (ahb_hresp)
           error_first = 1'b1;
@@ -82,9 +96,10 @@ initial begin : ahb_server
         ahb_result_waits = ahb_result_waits + 1;
         if (ahb_result_waits > 400) begin
           bench::bench_fail({what, ": no response after 400 wait states"});
-          break;
+          data_done = 1'b1;
+        end else begin
+          @(hclk_fall);
         end
-        @(hclk_fall);
       end
     end
     if (ahb_result_aborted) begin
@@ -101,57 +116,39 @@ initial begin
   jtag_tdi = 1'b0;
 end
 
+// Plays a sequence of TMS and TDI values, one per tck cycle, and returns
+// TDO as read at each rising edge
 initial begin : tap_server
-  bit tdo;
   forever begin
     wait (tap_request_pending);
-    tap_result_data = '0;
-    if (tap_request_kind == SCAN_STEP) begin
+    tap_result_tdo = '0;
+    for (int i = 0; i < tap_request_length; i++) begin
       @(tck_fall);
-      jtag_tms = tap_request_data[0];
-      jtag_tdi = tap_request_data[1];
+      jtag_tms = tap_request_tms[i];
+      jtag_tdi = tap_request_tdi[i];
       @(tck_rise);
-      tap_result_data[0] = jtag_tdo;
-    end else begin
-      // From Run-Test/Idle through Capture and Shift, back to Run-Test/Idle
-      int offset;
-      offset = tap_request_kind == SCAN_IR ? 4 : 3;
-      for (int i = 0; i < tap_request_length + offset + 2; i++) begin
-        int shift_index;
-        shift_index = i - offset;
-        @(tck_fall);
-        if (i == 0)
-          jtag_tms = 1'b1;
-        else if (tap_request_kind == SCAN_IR && i == 1)
-          jtag_tms = 1'b1;
-        else if (shift_index < 0)
-          jtag_tms = 1'b0;
-        else if (shift_index < tap_request_length)
-          jtag_tms = shift_index == tap_request_length - 1;
-        else
-          jtag_tms = shift_index == tap_request_length;
-        jtag_tdi = shift_index >= 0 && shift_index < tap_request_length ? tap_request_data[shift_index] : 1'b0;
-        @(tck_rise);
-        if (shift_index >= 0 && shift_index < tap_request_length)
-          tap_result_data[shift_index] = jtag_tdo;
-      end
+      tap_result_tdo[i] = jtag_tdo;
     end
     tap_request_pending = 1'b0;
   end
 end
 
 // The neighbours share rst_n and lose everything at once
-always @(negedge rst_n)
+always @(negedge rst_n_pin)
   if (core_armed) begin
     bench::models_reset();
     bench::fabric_drop_outstanding();
     for (int k = 0; k < 8; k++) begin
       pch_cmd_credit[k] = 1'b0;
       pch_cpl_valid[k] = 1'b0;
+      pch_cmd_credit_pin[k] = 1'b0;
+      pch_cpl_valid_pin[k] = 1'b0;
     end
     for (int n = 0; n < 4; n++) begin
       ddr_wb_credit[n] = 1'b0;
       ddr_wbc_valid[n] = 1'b0;
+      ddr_wb_credit_pin[n] = 1'b0;
+      ddr_wbc_valid_pin[n] = 1'b0;
     end
     #(0.01);
     for (int p = 0; p < 2; p++)

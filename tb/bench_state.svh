@@ -247,6 +247,7 @@ int ahb_transfers = 0;
 // runs stays small
 bit          ahb_request_pending = 1'b0;
 bit          ahb_request_write = 1'b0;
+bit          ahb_request_offer = 1'b0;
 logic [11:0] ahb_request_addr = '0;
 logic [31:0] ahb_request_wdata = '0;
 logic [31:0] ahb_result_rdata = '0;
@@ -254,22 +255,18 @@ bit          ahb_result_error = 1'b0;
 int          ahb_result_waits = 0;
 bit          ahb_result_aborted = 1'b0;
 
-// before the rising edge
-
+// TAP instructions
 localparam logic [3:0] IR_IDCODE = 4'b0001;
 localparam logic [3:0] IR_BIST = 4'b1000;
 localparam logic [3:0] IR_BYPASS = 4'b1111;
 
 // Scans are carried out by one process, so that the task each caller runs
 // stays small
-localparam int SCAN_STEP = 0;
-localparam int SCAN_IR = 1;
-localparam int SCAN_DR = 2;
-
 bit          tap_request_pending = 1'b0;
-int          tap_request_kind = SCAN_STEP;
 int          tap_request_length = 0;
-logic [31:0] tap_request_data = '0;
+logic [63:0] tap_request_tms = '0;
+logic [63:0] tap_request_tdi = '0;
+logic [63:0] tap_result_tdo = '0;
 logic [31:0] tap_result_data = '0;
 
 // Error log entries

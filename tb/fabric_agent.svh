@@ -27,7 +27,7 @@ static function void fabric_init();
 endfunction
 
 static function int new_request(input int port, input logic [32:0] addr, input bit write,
-                                   input bit poison, input logic [7:0] mask, input int gap);
+                                input bit poison, input logic [7:0] mask, input int gap);
   int seq;
   seq = request_count;
   if (seq >= REQUEST_LIMIT) begin
@@ -57,7 +57,7 @@ endfunction
 // Queue a request on a fabric port; gap is the least number of cycles
 // after the previous acceptance on that port
 static function int issue(input int port, input logic [32:0] addr, input bit write,
-                             input bit poison, input logic [7:0] mask, input int gap = 1);
+                          input bit poison, input logic [7:0] mask, input int gap = 1);
   int seq;
   seq = new_request(port, addr, write, poison, mask, gap);
   fab_pending[port].push_back(seq);
@@ -70,20 +70,17 @@ endfunction
 
 // A line whose DDR5 copy is set before any request to it counts as written
 // at the start of time
-static function void preload_ddr(input logic [32:0] line, input bit poison, input logic [7:0] mask,
-                                    input bit remember = 1'b1);
+static function void preload_ddr(input logic [32:0] line, input bit poison, input logic [7:0] mask);
   int seq;
   ddr_store[memory_key(partition_of(line), local_address(line))] = {poison, poison ? mask : 8'h00};
-  if (remember) begin
-    seq = new_request(PRELOAD_PORT, line, 1'b1, poison, mask, 0);
-    requests[seq].accepted = 1'b1;
-    requests[seq].accept_cycle = -1;
-    requests[seq].answered = 1'b1;
-    requests[seq].rsp_cycle = -1;
-    if (last_write.exists(line))
-      requests[seq].prev_write = last_write[line];
-    last_write[line] = seq;
-  end
+  seq = new_request(PRELOAD_PORT, line, 1'b1, poison, mask, 0);
+  requests[seq].accepted = 1'b1;
+  requests[seq].accept_cycle = -1;
+  requests[seq].answered = 1'b1;
+  requests[seq].rsp_cycle = -1;
+  if (last_write.exists(line))
+    requests[seq].prev_write = last_write[line];
+  last_write[line] = seq;
 endfunction
 
 static function void forget_line(input logic [32:0] line);
@@ -162,9 +159,9 @@ static function void fabric_accept(input int p);
   logic [34:0] key;
   seq = fab_current[p];
   requests[seq].accepted = 1'b1;
-  requests[seq].accept_cycle = cycle;
+  requests[seq].accept_cycle = cycle + 1;
   fab_outstanding[p][requests[seq].id] = seq;
-  fab_last_accept[p] = cycle;
+  fab_last_accept[p] = cycle + 1;
   fab_current[p] = -1;
   fab_accepted[p] = fab_accepted[p] + 1;
   last_activity = cycle;
@@ -200,7 +197,7 @@ static function void fabric_response(input int p);
   fab_free_ids[p].push_back(int'(fab_rsp_id[p]));
   fab_answered[p] = fab_answered[p] + 1;
   requests[seq].answered = 1'b1;
-  requests[seq].rsp_cycle = cycle;
+  requests[seq].rsp_cycle = cycle + 1;
   requests[seq].rsp_hit = fab_rsp_hit[p];
   requests[seq].rsp_poison = fab_rsp_poison[p];
   requests[seq].rsp_mask = fab_rsp_mask[p];
@@ -248,17 +245,13 @@ static function void fabric_drop_outstanding();
   read_order.delete();
 endfunction
 
+// Called at the falling edge: it chooses what the next rising edge sees
+// and records the transfers that happen at that edge
 static function void fabric_step(input int p);
   int seq;
 
   if (core_armed && !rst_n && fab_req_ready[p])
     bench_fail($sformatf("fab%0d_req_ready high while rst_n is asserted", p));
-
-  if (core_armed && fab_current[p] >= 0 && fab_req_valid[p] && fab_req_ready[p] && rst_n)
-    fabric_accept(p);
-
-  if (core_armed && fab_rsp_valid[p] && fab_rsp_ready[p])
-    fabric_response(p);
 
   // Present the next request, held unchanged until it is taken
   if (fab_current[p] < 0 && fab_pending[p].size() != 0 && fab_free_ids[p].size() != 0) begin
@@ -291,6 +284,13 @@ static function void fabric_step(input int p);
   end
 
   fab_rsp_ready_next[p] = fab_ready_percent[p] >= 100 || random_below(100) < fab_ready_percent[p];
+
+  // Ready and valid as the next edge will see them
+  if (core_armed && rst_n && fab_current[p] >= 0 && fab_req_ready[p])
+    fabric_accept(p);
+
+  if (core_armed && rst_n && fab_rsp_valid[p] && fab_rsp_ready_next[p])
+    fabric_response(p);
 endfunction
 
 static function void fabric_final_check();

@@ -81,7 +81,6 @@ module hbm_tag_ctrl_tb;
   logic [19:0] scan_in;
   logic [19:0] scan_out;
 
-
   // Pins of the design's inputs. Verilator does not re-evaluate the design
   // after a bench class method writes a variable, so module-level processes
   // copy the driven values onto these pins once the class has set them.
@@ -112,7 +111,7 @@ module hbm_tag_ctrl_tb;
   assign test_mode = 1'b0;
   assign scan_in = '0;
 
-
+  // Design inputs from the bench's core-cycle step and from its resets
   always @(core_sampled) begin
     fab_req_valid_pin = fab_req_valid;
     fab_req_addr_pin = fab_req_addr;
@@ -436,13 +435,24 @@ module hbm_tag_ctrl_tb;
     rst_n = 1'b0;
     hresetn = 1'b0;
     trst_n = 1'b0;
+    rst_n_pin = 1'b0;
+    hresetn_pin = 1'b0;
+    trst_n_pin = 1'b0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     trace = $test$plusargs("trace");
     if ($value$plusargs("seed=%d", seed))
       prng_state = 32'h9E37_79B9 ^ seed;
-    watchdog_ns = 400_000.0;
     @(core_sampled);
+
+    // Watchdog at about three times the cycles each run needs
+    case (test_name)
+      "workload", "hit", "pipeline", "poison", "registers": watchdog_ns = 20_000.0 * period_ns;
+      "errors", "resets": watchdog_ns = 30_000.0 * period_ns;
+      "firmware": watchdog_ns = 40_000.0 * period_ns;
+      "bist": watchdog_ns = 60_000.0 * period_ns;
+      default: watchdog_ns = 80_000.0 * period_ns;
+    endcase
     bench::power_on_reset();
 
     case (test_name)

@@ -1,36 +1,74 @@
-// TAP driver: TMS and TDI change after the falling edge, TDO is read just
+// TAP driver, on top of the scan server
 
-static task tap_request(input int kind, input int length, input logic [31:0] data, output logic [31:0] result);
-  tap_request_kind = kind;
+static task tap_play(input int length, input logic [63:0] tms, input logic [63:0] tdi, output logic [63:0] tdo);
   tap_request_length = length;
-  tap_request_data = data;
+  tap_request_tms = tms;
+  tap_request_tdi = tdi;
   tap_request_pending = 1'b1;
   wait (!tap_request_pending);
-  result = tap_result_data;
+  tdo = tap_result_tdo;
 endtask
 
 static task tap_step(input bit tms, input bit tdi, output bit tdo);
-  logic [31:0] result;
-  tap_request(SCAN_STEP, 1, {30'h0, tdi, tms}, result);
+  logic [63:0] result;
+  tap_play(1, {63'h0, tms}, {63'h0, tdi}, result);
   tdo = result[0];
 endtask
 
 // Test-Logic-Reset by TMS, then Run-Test/Idle
 static task tap_reset_by_tms();
-  bit tdo;
-  for (int i = 0; i < 6; i++)
-    tap_step(i < 5, 1'b0, tdo);
+  logic [63:0] result;
+  tap_play(6, 64'h1F, 64'h0, result);
 endtask
 
-// From Run-Test/Idle back to Run-Test/Idle
+// From Run-Test/Idle through Capture and Shift back to Run-Test/Idle. With
+// pause_after below length, the shift stops in Pause for two cycles after
+// that many bits.
+static task tap_scan(input bit instruction, input int length, input logic [31:0] data_in, input int pause_after,
+                     output logic [31:0] data_out);
+  logic [63:0] tms;
+  logic [63:0] tdi;
+  logic [63:0] tdo;
+  int step;
+  int shift_step [32];
+
+  tms = '0;
+  tdi = '0;
+  step = 0;
+  tms[step] = 1'b1;
+  step = step + 1;
+  if (instruction) begin
+    tms[step] = 1'b1;
+    step = step + 1;
+  end
+  step = step + 2;
+  for (int i = 0; i < length; i++) begin
+    shift_step[i] = step;
+    tdi[step] = data_in[i];
+    tms[step] = i == length - 1 || i == pause_after - 1;
+    step = step + 1;
+    if (i == pause_after - 1 && i != length - 1) begin
+      tms[step + 2] = 1'b1;
+      step = step + 4;
+    end
+  end
+  tms[step] = 1'b1;
+  step = step + 2;
+
+  tap_play(step, tms, tdi, tdo);
+  data_out = '0;
+  for (int i = 0; i < length; i++)
+    data_out[i] = tdo[shift_step[i]];
+endtask
+
 static task tap_shift_ir(input logic [3:0] code, output logic [3:0] captured);
   logic [31:0] result;
-  tap_request(SCAN_IR, 4, {28'h0, code}, result);
+  tap_scan(1'b1, 4, {28'h0, code}, 4, result);
   captured = result[3:0];
 endtask
 
 static task tap_shift_dr(input int length, input logic [31:0] data_in, output logic [31:0] data_out);
-  tap_request(SCAN_DR, length, data_in, data_out);
+  tap_scan(1'b0, length, data_in, length, data_out);
 endtask
 
 // Every IR capture ends in 01

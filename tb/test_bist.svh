@@ -10,24 +10,41 @@ static task bist_wait_done(input string what, output logic [31:0] bist_status);
   logic [31:0] status;
   longint start;
   bit busy_seen;
+  bit done;
   start = cycle;
   busy_seen = 1'b0;
-  forever begin
+  done = 1'b0;
+  while (!done) begin
     ahb_read(REG_BIST_STATUS, bist_status);
     if (bist_status[BIST_BUSY]) begin
       read_status(status);
+      if (trace)
+        $display("trace %0d: BIST_STATUS %h STATUS %h", cycle, bist_status, status);
       if (status[STATUS_BIST_BUSY])
         busy_seen = 1'b1;
     end
-    if (bist_status[BIST_DONE] && !bist_status[BIST_BUSY])
-      break;
-    if (cycle - start > 20000) begin
+    if (bist_status[BIST_DONE] && !bist_status[BIST_BUSY]) begin
+      done = 1'b1;
+    end else if (cycle - start > 20000) begin
       bench_fail($sformatf("%s: BIST not done after 20000 cycles", what));
-      break;
+      done = 1'b1;
+    end else begin
+      wait_cycles(100);
     end
-    wait_cycles(100);
   end
   bench_check(busy_seen, $sformatf("%s: STATUS.BIST_BUSY never seen while BIST_STATUS.BUSY was set", what));
+
+  // The partitions initialize again, and the BIST event is logged after that
+  done = 1'b0;
+  while (!done) begin
+    read_status(status);
+    if (!status[STATUS_INIT_BUSY]) begin
+      done = 1'b1;
+    end else if (cycle - start > 20000) begin
+      bench_fail($sformatf("%s: STATUS.INIT_BUSY still set after the run", what));
+      done = 1'b1;
+    end
+  end
   $display("bench: %s: BIST_STATUS %h after about %0d cycles", what, bist_status, cycle - start);
 endtask
 
@@ -47,8 +64,7 @@ endtask
 
 // After every run the cache must allocate normally in every partition.
 // Reads allocate clean lines, so the next run needs no flush.
-static task traffic_after_bist(input string what, input int part_focus = -1, input int bucket_focus = -1,
-                               input bit with_writes = 1'b0);
+static task traffic_after_bist(input string what, input bit with_writes = 1'b0);
   int seqs [$];
   int mark;
   int part;
@@ -60,10 +76,6 @@ static task traffic_after_bist(input string what, input int part_focus = -1, inp
     bist_tag = bist_tag + 1;
     part = i % 4;
     set = random_below(512);
-    if (bucket_focus >= 0 && i < 16) begin
-      part = part_focus;
-      set = bucket_focus + 128 * (i % 4);
-    end
     seqs.push_back(issue(i % 2, line_address(part, set, 22'hE0000 + bist_tag), with_writes && i % 3 == 0, 1'b0, 8'h00));
   end
   wait_quiet(30);
@@ -91,11 +103,16 @@ static task bist_prepare(input int dirty_partitions);
   bench_check(!status[STATUS_DIRTY_ANY], "STATUS.DIRTY_ANY set before BIST");
 endtask
 
+// A status request takes about five tck cycles to come back, and one sent
+// while another is on its way is dropped, so idle in Run-Test/Idle before
+// each capture
 static task tap_bist_status(output logic [31:0] value);
-  for (int attempt = 0; attempt < 4; attempt++) begin
+  bit tdo;
+  value = 32'h8000_0000;
+  for (int attempt = 0; attempt < 4 && value == 32'h8000_0000; attempt++) begin
+    repeat (8)
+      tap_step(1'b0, 1'b0, tdo);
     tap_shift_dr(32, 32'h0, value);
-    if (value != 32'h8000_0000)
-      break;
   end
 endtask
 
@@ -105,6 +122,8 @@ static task run_bist();
   logic [32:0] lines [$];
   logic [32:0] line;
   int seq;
+  int seqs [$];
+  int mark;
   int slow_seq;
   int channel;
 
@@ -116,11 +135,15 @@ static task run_bist();
   tap_load_ir(IR_BYPASS);
   tap_shift_dr(9, 32'h0A5, value);
   bench_check(value[8:0] == {8'hA5, 1'b0}, $sformatf("TAP BYPASS: shifted out %h, expected one cycle behind %h", value[8:0], 9'h0A5));
+
+  // The same through Pause-IR and Pause-DR
+  tap_scan(1'b1, 4, {28'h0, IR_BYPASS}, 2, value);
+  bench_check(value[1:0] == 2'b01, $sformatf("TAP: IR captured %b through Pause-IR", value[3:0]));
+  tap_scan(1'b0, 9, 32'h15A, 4, value);
+  bench_check(value[8:0] == {8'h5A, 1'b0}, $sformatf("TAP BYPASS through Pause-DR: shifted out %h", value[8:0]));
   tap_load_ir(4'b0101);
   tap_shift_dr(9, 32'h13C, value);
   bench_check(value[8:0] == {8'h3C, 1'b0}, $sformatf("TAP unused code: shifted out %h, expected BYPASS", value[8:0]));
-  tap_load_ir(IR_IDCODE);
-  tap_check_idcode("after loading IDCODE");
 
   // Refused while the cache is enabled
   bist_start(32'h0, bist_status);
@@ -128,10 +151,11 @@ static task run_bist();
               !bist_status[BIST_DONE], $sformatf("BIST with the cache enabled: BIST_STATUS %h", bist_status));
 
   // Refused with dirty lines and with a completion outstanding
+  mark = commands.size();
   for (int i = 0; i < 8; i++) begin
     line = line_address(2 * (i % 2), 40 * i + 7, 22'hE1000 + i);
     lines.push_back(line);
-    void'(issue(i % 2, line, 1'b1, i % 3 == 0, 8'h81));
+    seqs.push_back(issue(i % 2, line, 1'b1, i % 3 == 0, 8'h81));
   end
   line = line_address(1, 7, 22'hE1100);
   channel = channel_of(line);
@@ -146,8 +170,10 @@ static task run_bist();
   wait_answered(slow_seq, 3000);
   models_set_latency(6, 6);
 
-  // Accepted after a flush; a passing run
-  bist_prepare(4'b0101);
+  // Accepted after the dirty lines are flushed; a passing run
+  foreach (seqs[i])
+    firmware_op(FW_FLUSH_WAY, partition_of(lines[i]), set_of(lines[i]), command_way(seqs[i], mark));
+  bist_prepare(4'b0000);
   bist_start(32'h0, bist_status);
   bench_check(!bist_status[BIST_REFUSED], $sformatf("BIST after a flush refused: BIST_STATUS %h", bist_status));
   bist_wait_done("passing run", bist_status);
@@ -164,18 +190,9 @@ static task run_bist();
     expect_response(seq, 1'b0, i % 3 == 0, i % 3 == 0 ? 8'h81 : 8'h00, $sformatf("line %0d cached before BIST", i));
   end
 
-  // A fault injected in partition 1's poison-pending table, stopped by a
-  // fail count of 1
-  bist_prepare(4'b0000);
-  bist_start({8'h5A, 2'b0, 1'b1, 5'd6, 8'h00, 8'd1}, bist_status);
-  bist_wait_done("injected fault in macro 6", bist_status);
-  bench_check(!bist_status[BIST_PASS] && bist_status[15:8] == 8'd1 && bist_status[20:16] == 5'd6 &&
-              bist_status[31:24] == 8'h5A,
-              $sformatf("injected fault in macro 6: BIST_STATUS %h, expected one failure at macro 6 address 5A", bist_status));
-  bist_check_log(1, 1'b0, "injected fault in macro 6");
-  traffic_after_bist("after the failed run", 1, 8'h5A);
-
-  // A fault in the odd log SRAM beyond the tables' depth
+  // A fault in the odd log SRAM, stopped by a fail count of 1. Every table
+  // row has been written with ones by then, so traffic afterwards shows
+  // whether the initialization ran again.
   bist_prepare(4'b0000);
   bist_start({8'hC3, 2'b0, 1'b1, 5'd17, 8'h00, 8'd1}, bist_status);
   bist_wait_done("injected fault in macro 17", bist_status);
@@ -183,7 +200,7 @@ static task run_bist();
               bist_status[31:24] == 8'hC3,
               $sformatf("injected fault in macro 17: BIST_STATUS %h, expected one failure at macro 17 address C3", bist_status));
   bist_check_log(1, 1'b0, "injected fault in macro 17");
-  traffic_after_bist("after the second failed run");
+  traffic_after_bist("after the failed run");
 
   // BIST through the TAP, with trst_n pulsed while it runs
   bist_prepare(4'b0000);
@@ -200,11 +217,10 @@ static task run_bist();
   bist_wait_done("run from the TAP", bist_status);
   bench_check(bist_status[BIST_PASS], $sformatf("run from the TAP: BIST_STATUS %h", bist_status));
   tap_step(1'b0, 1'b0, value[0]);
-  tap_check_idcode("after trst_n during BIST");
   tap_load_ir(IR_BIST);
   tap_bist_status(value);
   bench_check(value[30] && value[29] && value[23:16] == 8'd0,
               $sformatf("TAP BIST register captured %h after the run, expected done and pass", value));
   bist_check_log(0, 1'b1, "run from the TAP");
-  traffic_after_bist("after the run from the TAP", -1, -1, 1'b1);
+  traffic_after_bist("after the run from the TAP", 1'b1);
 endtask

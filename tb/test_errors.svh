@@ -10,7 +10,7 @@ static function int count_events(input log_entry_t entries [$], input logic [3:0
 endfunction
 
 static function int find_event(input log_entry_t entries [$], input logic [3:0] code, input int part,
-                                  input logic [30:0] addr, input bit whole_address);
+                               input logic [30:0] addr, input bit whole_address);
   foreach (entries[i])
     if (entries[i].code == code && int'(entries[i].part) == part &&
         (whole_address ? entries[i].addr == addr : entries[i].addr[8:0] == addr[8:0]))

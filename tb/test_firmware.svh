@@ -132,10 +132,9 @@ static task run_firmware();
               "OP written while OP_BUSY was set was not ignored");
   background_stop();
 
-  // Partitions 1 and 3 still hold dirty lines, partition 2 never had one
+  // Only partition 1 still holds a dirty line
   wait_quiet(30);
   firmware_op(FW_FLUSH_ALL, 1, 0, 0);
-  firmware_op(FW_FLUSH_ALL, 3, 0, 0);
   wait_quiet(30);
   read_status(status);
   bench_check(!status[STATUS_DIRTY_ANY], "STATUS.DIRTY_ANY set after every dirty partition was flushed");

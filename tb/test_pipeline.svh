@@ -11,7 +11,7 @@ endfunction
 // The command of a request accepted at edge E must be on the
 // pseudo-channel port in the cycle that starts at edge E+10
 static task measure_latency(input int port, input logic [32:0] line, input bit write, input bit poison,
-                               input logic [2:0] op, input string what);
+                            input logic [2:0] op, input string what);
   int mark;
   int seq;
   int index;
@@ -27,7 +27,7 @@ static task measure_latency(input int port, input logic [32:0] line, input bit w
     bench_fail($sformatf("latency %s: no command for line %h", what, line));
     return;
   end
-  latency = int'(commands[index].cycle - 1 - requests[seq].accept_cycle);
+  latency = int'(commands[index].cycle - requests[seq].accept_cycle);
   latency_measured = latency_measured + 1;
   if (latency > latency_longest)
     latency_longest = latency;

@@ -115,7 +115,8 @@ static task run_poison();
   expect_response(seq, 1'b0, 1'b1, 8'h42, "poisoned write miss read back from DDR5");
 
   // Writeback hold: a slow DDR5 model, and a read of the line that was just
-  // evicted must reach DDR5 only after the writeback has been reported
+  // evicted must reach DDR5 only after the writeback has been reported. The
+  // other three ways wait for their fills, so the dirty line is the victim.
   part = 3;
   set = 60;
   channel = 2 * part + set_parity(set);
@@ -123,8 +124,6 @@ static task run_poison();
   for (int i = 0; i < 3; i++)
     lines[i] = line_address(part, set, 22'h7A001 + i);
   write_line(0, line, 1'b1, 8'h81, seq);
-  for (int i = 0; i < 3; i++)
-    read_line(0, lines[i], seq);
   wait_quiet(30);
   ddr_latency[part] = 300;
   pch_latency[channel] = 200;
@@ -134,8 +133,17 @@ static task run_poison();
   mark = commands.size();
   seqs[3] = issue_read(0, line_address(part, set, 22'h7A010));
   seqs[4] = issue_read(0, line);
+
+  // Once the three fills are in, a second read of the line allocates, and
+  // its MISS must wait for the same writeback
+  for (int i = 0; i < 3; i++)
+    wait_answered(seqs[i], 3000);
+  seqs[5] = issue_read(0, line);
   wait_answered(seqs[4], 3000);
+  wait_answered(seqs[5], 3000);
   wait_quiet(30);
+  for (int i = 0; i < 3; i++)
+    expect_response(seqs[i], 1'b0, 1'b0, 8'h00, "slow fill beside the dirty line");
   expect_command(seqs[3], mark, CMD_MISS, 0, "miss that evicts the dirty line");
   index = find_command(mark, part, local_address(requests[seqs[3]].addr));
   if (index >= 0)
@@ -144,16 +152,20 @@ static task run_poison();
   bench_check(index >= 0 && writebacks[index].poison && writebacks[index].mask == 8'h81,
               "writeback hold: evicted line not written back with mask 81");
   report = report_cycle(part, local_address(line));
+  bench_check(report >= 0, "writeback hold: the writeback of the evicted line was never reported");
+  expect_command(seqs[4], mark, CMD_UNC_RD, -1, "read of the evicted line while every way waits for a fill");
   index = find_command(mark, part, local_address(line));
-  bench_check(index >= 0, "writeback hold: no command for the read of the evicted line");
-  if (index >= 0 && report >= 0) begin
-    bench_check(commands[index].cycle > report,
-                $sformatf("writeback hold: %s at cycle %0d, before the writeback report at %0d", op_name(commands[index].op),
-                          commands[index].cycle, report));
-    $display("bench: writeback hold: report at cycle %0d, %s of the line at cycle %0d", report, op_name(commands[index].op),
-             commands[index].cycle);
-  end
-  expect_response(seqs[4], 1'b0, 1'b1, 8'h81, "read of the line held behind its writeback");
+  expect_command(seqs[5], index + 1, CMD_MISS, -1, "read of the evicted line once the fills are in");
+  for (int i = mark; i < commands.size(); i++)
+    if (commands[i].part == part && commands[i].addr == local_address(line) && report >= 0) begin
+      bench_check(commands[i].cycle > report,
+                  $sformatf("writeback hold: %s at cycle %0d, before the writeback report at %0d", op_name(commands[i].op),
+                            commands[i].cycle, report));
+      $display("bench: writeback hold: report at cycle %0d, %s of the line at cycle %0d", report, op_name(commands[i].op),
+               commands[i].cycle);
+    end
+  expect_response(seqs[4], 1'b0, 1'b1, 8'h81, "uncached read of the line held behind its writeback");
+  expect_response(seqs[5], 1'b0, 1'b1, 8'h81, "allocating read of the line held behind its writeback");
   models_set_latency(6, 6);
 
   // A read in the fill window of a poisoned fill
@@ -184,24 +196,21 @@ static task run_poison();
   expect_response(seq, 1'b1, 1'b1, 8'h21, "line after its poisoned fill");
   models_set_latency(6, 6);
 
-  // A poisoned fill racing misses and reads in its set: the other ways wait
-  // for their completions, so only the filled way could be taken, and must not
+  // A poisoned fill racing misses and reads in its set. The other three ways
+  // wait for their fills, which complete 20 cycles apart, so the way of the
+  // poisoned fill is the only one that a miss could take, and must not until
+  // its poison update has been written.
   part = 2;
   set = 90;
   channel = 2 * part + set_parity(set);
   line = line_address(part, set, 22'h9A000);
-  for (int i = 0; i < 3; i++) begin
-    lines[i] = line_address(part, set, 22'h9A001 + i);
-    read_line(0, lines[i], seq);
-  end
-  wait_quiet(30);
   preload_ddr(line, 1'b1, 8'h0C);
   pch_latency[channel] = 30;
   pch_cpl_gap[channel] = 20;
   mark = commands.size();
   seqs[0] = issue_read(0, line);
   for (int i = 0; i < 3; i++)
-    seqs[1 + i] = issue_read(0, lines[i]);
+    seqs[1 + i] = issue_read(0, line_address(part, set, 22'h9A001 + i));
   for (int i = 0; i < 20; i++)
     seqs[4 + i] = issue_read(0, line_address(part, set, 22'h9A100 + i), i == 0 ? 27 : 1);
   for (int i = 0; i < 4; i++)
@@ -211,8 +220,10 @@ static task run_poison();
   wait_quiet(30);
   pch_cpl_gap[channel] = 0;
   models_set_latency(6, 6);
-  expect_command(seqs[0], mark, CMD_MISS, 3, "racing fill: the poisoned line's miss");
+  expect_command(seqs[0], mark, CMD_MISS, 0, "racing fill: the poisoned line's miss");
   expect_response(seqs[0], 1'b0, 1'b1, 8'h0C, "racing fill: the poisoned line's miss");
+  for (int i = 0; i < 3; i++)
+    expect_command(seqs[1 + i], mark, CMD_MISS, 1 + i, $sformatf("racing fill: slow fill %0d", i));
   for (int i = 0; i < 20; i++) begin
     expect_command(seqs[4 + i], mark, CMD_UNC_RD, -1, $sformatf("racing fill: miss %0d", i));
     expect_response(seqs[4 + i], 1'b0, 1'b0, 8'h00, $sformatf("racing fill: miss %0d", i));

@@ -28,7 +28,7 @@ static task play_request(input int step, input logic [127:0] vector);
   writeback_mark = writebacks.size();
   seq = issue(port, line, vector[4], vector[47], vector[55:48]);
   wait_answered(seq);
-  wait_quiet(30);
+  wait_quiet(16);
 
   expect_response(seq, vector[56], vector[57], vector[57] ? vector[65:58] : 8'h00, what);
 
@@ -64,6 +64,7 @@ static task run_reference();
   int steps;
   int requests_played;
   logic [2:0] kind;
+  bit finished;
 
   path = "tests/cases/reference.memh";
   void'($value$plusargs("vectors=%s", path));
@@ -75,10 +76,11 @@ static task run_reference();
     return;
   end
 
-  models_set_latency(6, 6);
+  models_set_latency(2, 2);
   steps = 0;
   requests_played = 0;
-  for (int step = 0; step < VECTOR_LIMIT; step++) begin
+  finished = 1'b0;
+  for (int step = 0; step < VECTOR_LIMIT && !finished; step++) begin
     vector = vectors[step];
     line = vector[38:6];
     steps = steps + 1;
@@ -97,21 +99,19 @@ static task run_reference();
           forget_set(partition_of(line), set_of(line));
         firmware_op(kind, partition_of(line), set_of(line), int'(vector[49:48]), vector[127:96]);
         wait_status_idle($sformatf("reference step %0d", step));
-        wait_quiet(30);
+        wait_quiet(16);
       end
       STEP_QUIET: begin
-        wait_quiet(30);
+        wait_quiet(16);
         wait_status_idle($sformatf("reference step %0d", step));
       end
       STEP_END:
-        break;
+        finished = 1'b1;
       default: begin
         bench_fail($sformatf("reference step %0d: unknown kind %0d", step, vector[3:0]));
-        break;
+        finished = 1'b1;
       end
     endcase
-    if (vector[3:0] == STEP_END || fail_count > 40)
-      break;
   end
   bench_check(vector[3:0] == STEP_END, "reference: vectors end without an END step");
   $display("bench: reference: %0d steps, %0d requests played from %s", steps, requests_played, path);

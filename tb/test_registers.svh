@@ -1,7 +1,7 @@
 // AHB registers: wait states, errors, reset values, counters, credits, log
 
 static task expect_register(input logic [11:0] addr, input logic [31:0] mask, input logic [31:0] expected,
-                               input string what);
+                            input string what);
   logic [31:0] value;
   ahb_read(addr, value);
   bench_check((value & mask) == expected, $sformatf("%s: register %h reads %h, expected %h under mask %h", what, addr,

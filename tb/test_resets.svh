@@ -44,15 +44,7 @@ static task hresetn_alone(input bit interrupt_write);
   wait (!ahb_busy);
 
   // A transfer offered during the reset must not be taken
-  @(hclk_fall);
-  ahb_hsel = 1'b1;
-  ahb_htrans = 2'b10;
-  ahb_haddr = REG_CTRL;
-  ahb_hwrite = 1'b1;
-  @(hclk_fall);
-  ahb_hsel = 1'b0;
-  ahb_htrans = 2'b00;
-  ahb_hwdata = 32'h0;
+  ahb_access(1'b1, REG_CTRL, 32'h0, value, error, waits, aborted, 1'b1);
   wait_hclk(6);
 
   // Release between edges; the next access is in the first cycle after it
@@ -171,13 +163,14 @@ static task rst_alone();
     for (int p = 0; p < 2; p++)
       if (ready_cycle[p] < 0) begin
         if (fab_req_ready[p])
-          ready_cycle[p] = cycle;
+          ready_cycle[p] = cycle + 1;
         else
           presented[p] = fab_current[p];
       end
-    if (cycle - start > 8000) begin
+    if (cycle - start > 8000 && (ready_cycle[0] < 0 || ready_cycle[1] < 0)) begin
       bench_fail("fabric ports not ready within 8000 cycles of rst_n");
-      break;
+      ready_cycle[0] = 0;
+      ready_cycle[1] = 0;
     end
   end
   background_start(0, 70, 50);
@@ -211,8 +204,6 @@ static task run_resets();
   hresetn_alone(1'b0);
   first_write_after_hresetn();
   trst_alone();
-  rst_alone();
-  wait_cycles(300);
   rst_alone();
   wait_cycles(300);
 

@@ -187,9 +187,9 @@ static task run_hit();
 
   // Lookups are counted as the commands that partition 0 issued, shifted by
   // the pipeline length
-  window_first = requests[first_seq].accept_cycle + LATENCY_EXACT + 1;
-  window_last = requests[last_seq].accept_cycle + LATENCY_EXACT + 2;
-  one_bank_first = requests[one_bank_seq].accept_cycle + LATENCY_EXACT + 1;
+  window_first = requests[first_seq].accept_cycle + LATENCY_EXACT;
+  window_last = requests[last_seq].accept_cycle + LATENCY_EXACT + 1;
+  one_bank_first = requests[one_bank_seq].accept_cycle + LATENCY_EXACT;
   lookups = 0;
   one_bank_lookups = 0;
   foreach (commands[i])
