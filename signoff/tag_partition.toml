@@ -14,6 +14,11 @@ model = ["rtl/models/fakeram_256x128.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
+# The top's log SRAM, simulated where the bench instantiates the whole block
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tag_partition.sdc"]
