@@ -106,7 +106,6 @@ initial begin : ahb_server
       ahb_hsel = 1'b0;
       ahb_htrans = 2'b00;
     end
-    ahb_transfers = ahb_transfers + 1;
     ahb_request_pending = 1'b0;
   end
 end

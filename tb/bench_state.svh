@@ -70,7 +70,6 @@ int unsigned seed = 0;
 real period_ns = 1.0;
 real watchdog_ns = 0.0;
 longint cycle = 0;
-longint hcycle = 0;
 bit tck_enable = 1'b1;
 longint tck_rises = 0;
 event core_sampled;
@@ -218,7 +217,6 @@ int     fab_outstanding   [2][256];
 int     fab_free_ids      [2][$];
 int     fab_ready_percent [2];
 int     fab_accepted      [2];
-int     fab_answered      [2];
 
 logic        fab_req_valid_next  [2];
 logic [32:0] fab_req_addr_next   [2];
@@ -238,10 +236,8 @@ int read_order [logic [34:0]][$];
 bit expect_all_miss = 1'b0;
 
 int count_poison_checks = 0;
-int count_read_hits = 0;
 
 bit ahb_busy = 1'b0;
-int ahb_transfers = 0;
 
 // Transfers are carried out by one process, so that the task each caller
 // runs stays small
@@ -267,7 +263,6 @@ int          tap_request_length = 0;
 logic [63:0] tap_request_tms = '0;
 logic [63:0] tap_request_tdi = '0;
 logic [63:0] tap_result_tdo = '0;
-logic [31:0] tap_result_data = '0;
 
 // Error log entries
 typedef struct {

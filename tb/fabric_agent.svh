@@ -12,7 +12,6 @@ static function void fabric_init();
     end
     fab_ready_percent[p] = 100;
     fab_accepted[p] = 0;
-    fab_answered[p] = 0;
     fab_req_valid_next[p] = 1'b0;
     fab_req_addr_next[p] = '0;
     fab_req_write_next[p] = 1'b0;
@@ -195,7 +194,6 @@ static function void fabric_response(input int p);
   end
   fab_outstanding[p][fab_rsp_id[p]] = -1;
   fab_free_ids[p].push_back(int'(fab_rsp_id[p]));
-  fab_answered[p] = fab_answered[p] + 1;
   requests[seq].answered = 1'b1;
   requests[seq].rsp_cycle = cycle + 1;
   requests[seq].rsp_hit = fab_rsp_hit[p];
@@ -223,8 +221,6 @@ static function void fabric_response(input int p);
           break;
         end
     end
-    if (fab_rsp_hit[p])
-      count_read_hits = count_read_hits + 1;
     check_read_poison(seq);
   end
 endfunction

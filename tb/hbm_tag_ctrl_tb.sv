@@ -394,7 +394,6 @@ module hbm_tag_ctrl_tb;
       -> hclk_edge;
       #(HCLK_PERIOD_NS * 0.5);
       hclk = 1'b0;
-      hcycle = hcycle + 1;
       -> hclk_fall;
       #(HCLK_PERIOD_NS * 0.5);
     end

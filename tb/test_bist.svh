@@ -170,37 +170,29 @@ static task run_bist();
   wait_answered(slow_seq, 3000);
   models_set_latency(6, 6);
 
-  // Accepted after the dirty lines are flushed; a passing run
+  // Accepted after the dirty lines are flushed, and stopped by a fail count
+  // of 1 on a fault in the odd log SRAM. Every table row has been written
+  // with ones by then, so traffic afterwards shows whether the
+  // initialization ran again.
   foreach (seqs[i])
     firmware_op(FW_FLUSH_WAY, partition_of(lines[i]), set_of(lines[i]), command_way(seqs[i], mark));
   bist_prepare(4'b0000);
-  bist_start(32'h0, bist_status);
-  bench_check(!bist_status[BIST_REFUSED], $sformatf("BIST after a flush refused: BIST_STATUS %h", bist_status));
-  bist_wait_done("passing run", bist_status);
-  bench_check(bist_status[BIST_PASS] && !bist_status[BIST_REFUSED] && bist_status[15:8] == 8'h0,
-              $sformatf("passing run: BIST_STATUS %h", bist_status));
+  bist_start({8'hC3, 2'b0, 1'b1, 5'd17, 8'h00, 8'd1}, bist_status);
+  bench_check(bist_status[7:3] == 5'b0, $sformatf("BIST after a flush refused, or old reasons kept: BIST_STATUS %h", bist_status));
+  bist_wait_done("injected fault in macro 17", bist_status);
+  bench_check(!bist_status[BIST_PASS] && bist_status[7:3] == 5'b0 && bist_status[15:8] == 8'd1 &&
+              bist_status[20:16] == 5'd17 && bist_status[31:24] == 8'hC3,
+              $sformatf("injected fault in macro 17: BIST_STATUS %h, expected one failure at macro 17 address C3", bist_status));
   expect_register(REG_CTRL, 32'h1, 32'h0, "CTRL after BIST");
-  bist_check_log(0, 1'b1, "passing run");
+  bist_check_log(1, 1'b0, "injected fault in macro 17");
 
   // New lines allocate, and lines cached before the run miss and come back
   // from DDR5. Poisoned ones quarantine their sets, so they come last.
-  traffic_after_bist("after the passing run");
+  traffic_after_bist("after the failed run");
   foreach (lines[i]) begin
     read_line(i % 2, lines[i], seq);
     expect_response(seq, 1'b0, i % 3 == 0, i % 3 == 0 ? 8'h81 : 8'h00, $sformatf("line %0d cached before BIST", i));
   end
-
-  // A fault in the odd log SRAM, stopped by a fail count of 1. Every table
-  // row has been written with ones by then, so traffic afterwards shows
-  // whether the initialization ran again.
-  bist_prepare(4'b0000);
-  bist_start({8'hC3, 2'b0, 1'b1, 5'd17, 8'h00, 8'd1}, bist_status);
-  bist_wait_done("injected fault in macro 17", bist_status);
-  bench_check(!bist_status[BIST_PASS] && bist_status[15:8] == 8'd1 && bist_status[20:16] == 5'd17 &&
-              bist_status[31:24] == 8'hC3,
-              $sformatf("injected fault in macro 17: BIST_STATUS %h, expected one failure at macro 17 address C3", bist_status));
-  bist_check_log(1, 1'b0, "injected fault in macro 17");
-  traffic_after_bist("after the failed run");
 
   // BIST through the TAP, with trst_n pulsed while it runs
   bist_prepare(4'b0000);
@@ -215,7 +207,8 @@ static task run_bist();
   bench_check(bist_status[BIST_BUSY], $sformatf("BIST started from the TAP: BIST_STATUS %h", bist_status));
   pulse_trst_without_tck();
   bist_wait_done("run from the TAP", bist_status);
-  bench_check(bist_status[BIST_PASS], $sformatf("run from the TAP: BIST_STATUS %h", bist_status));
+  bench_check(bist_status[BIST_PASS] && bist_status[7:3] == 5'b0 && bist_status[15:8] == 8'h0,
+              $sformatf("passing run from the TAP: BIST_STATUS %h", bist_status));
   tap_step(1'b0, 1'b0, value[0]);
   tap_load_ir(IR_BIST);
   tap_bist_status(value);

@@ -26,13 +26,20 @@ static task run_errors();
   logic [32:0] quarantined [3];
   int sets [4];
   int seq;
-  int seqs [32];
+  int seqs [48];
   int index;
   int mark;
   int writeback_mark;
   int part;
   int set;
   log_entry_t entries [$];
+  log_entry_t entry;
+  logic [63:0] raw;
+  logic [32:0] burst [48];
+  int count;
+  int lost;
+  int lost_before;
+  int found;
   logic [8:0] stored;
 
   models_set_latency(6, 6);
@@ -211,4 +218,39 @@ static task run_errors();
               "HBM read error: no DATA_POISON entry for the line");
   bench_check(count_events(entries, EVENT_DATA_POISON) >= 4,
               $sformatf("%0d DATA_POISON entries, expected at least 4", count_events(entries, EVENT_DATA_POISON)));
+
+  // Poisoned fills at two a cycle, one port on partition 0 and then 3
+  // alone, the other on partitions 1 and 2, while firmware pops the log.
+  // The log takes one event a cycle, so a partition must hold back or drop
+  // and count. Every event is logged once or counted as lost.
+  log_count(count, lost_before);
+  for (int i = 0; i < 48; i++) begin
+    part = i % 2 == 0 ? (i < 24 ? 0 : 3) : 1 + (i / 2) % 2;
+    burst[i] = line_address(part, 200 + 2 * i, 22'hB2000 + i);
+    preload_ddr(burst[i], 1'b1, 8'h81);
+    seqs[i] = issue_read(i % 2, burst[i]);
+  end
+  entries.delete();
+  wait_cycles(15);
+  repeat (4) begin
+    log_pop(entry, raw);
+    if (entry.code != 4'd0)
+      entries.push_back(entry);
+  end
+  for (int i = 0; i < 48; i++)
+    wait_answered(seqs[i]);
+  wait_quiet(30);
+  foreach (entries[j]) begin
+    found = 0;
+    for (int i = 0; i < 48; i++)
+      if (entries[j].code == EVENT_DATA_POISON && entries[j].part == burst[i][1:0] && entries[j].addr == local_address(burst[i]))
+        found = found + 1;
+    bench_check(found == 1, $sformatf("event burst: popped entry of %h names no line of the burst", entries[j].addr));
+  end
+  log_count(count, lost);
+  $display("bench: event burst: %0d entries popped during it, %0d in the log, %0d lost", entries.size(), count,
+           lost - lost_before);
+  bench_check(entries.size() + count + lost - lost_before == 48,
+              $sformatf("event burst: %0d popped, %0d in the log and %0d lost, for 48 poisoned fills", entries.size(), count,
+                        lost - lost_before));
 endtask

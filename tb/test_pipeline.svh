@@ -17,11 +17,11 @@ static task measure_latency(input int port, input logic [32:0] line, input bit w
   int index;
   int latency;
 
-  wait_quiet(30);
+  wait_quiet(12);
   mark = commands.size();
   seq = issue(port, line, write, poison, poison ? 8'h5A : 8'h00);
   wait_answered(seq);
-  wait_quiet(20);
+  wait_cycles(4);
   index = find_command(mark, partition_of(line), local_address(line));
   if (index < 0) begin
     bench_fail($sformatf("latency %s: no command for line %h", what, line));
@@ -176,10 +176,93 @@ static task forwarding_write_read(input int distance);
   expect_response(read_seq, 1'b1, 1'b1, 8'h24, what);
 endtask
 
+// Right after reset every way is invalid and no fill is outstanding, so the
+// first miss of a set takes way 0
+static task first_allocation();
+  int seqs [4];
+  int mark;
+  mark = commands.size();
+  for (int part = 0; part < 4; part++)
+    seqs[part] = issue_read(part % 2, line_address(part, 0, 22'h3D000));
+  for (int part = 0; part < 4; part++) begin
+    wait_answered(seqs[part]);
+    expect_command(seqs[part], mark, CMD_MISS, 0, $sformatf("first miss of set 0 in partition %0d", part));
+  end
+endtask
+
+// A miss in one set writes its row while a lookup of another set of the
+// same bank, issued 4 to 6 cycles later, wants to read it. The lookup must
+// wait for the bank and still hit.
+static task bank_conflict(input int part, input int parity);
+  logic [32:0] cached;
+  int cached_way;
+  int set;
+  int other_set;
+  int mark;
+  int seqs [2];
+  string what;
+
+  set = set_with_parity(320 + 16 * part + 8 * parity, parity);
+  other_set = set_with_parity(set + 1, parity);
+  cached = line_address(part, set, 22'h3E000);
+  mark = commands.size();
+  read_line(0, cached, seqs[0]);
+  cached_way = command_way(seqs[0], mark);
+  wait_quiet(20);
+  for (int distance = 4; distance <= 6; distance++) begin
+    what = $sformatf("bank conflict p%0d s%0d, lookup %0d cycles after a miss in set %0d", part, set, distance, other_set);
+    mark = commands.size();
+    seqs[0] = issue_read(0, line_address(part, other_set, 22'h3E100 + 8 * part + distance));
+    seqs[1] = issue_read(0, cached, distance);
+    wait_answered(seqs[1]);
+    wait_quiet(20);
+    bench_check(requests[seqs[1]].accept_cycle - requests[seqs[0]].accept_cycle == distance,
+                $sformatf("%s: bench did not keep the distance", what));
+    expect_response(seqs[1], 1'b1, 1'b0, 8'h00, what);
+    expect_command(seqs[1], mark, CMD_RD, cached_way, what);
+  end
+endtask
+
+// Both ports send to one partition every cycle; the partition takes one
+// request a cycle, round-robin between the ports
+static task port_fairness(input int part);
+  int first [2];
+  int count [2];
+  int finished;
+  for (int p = 0; p < 2; p++) begin
+    first[p] = request_count;
+    for (int i = 0; i < 100; i++)
+      void'(issue(p, line_address(part, random_below(512), 22'h3F000 + 256 * p + i), 1'b1, 1'b0, 8'h00));
+  end
+  finished = -1;
+  while (finished < 0) begin
+    @(core_sampled);
+    for (int p = 0; p < 2; p++)
+      if (finished < 0 && fab_pending[p].size() == 0 && fab_current[p] < 0)
+        finished = p;
+  end
+  for (int p = 0; p < 2; p++) begin
+    count[p] = 0;
+    for (int seq = first[p]; seq < request_count; seq++)
+      if (requests[seq].port == p && requests[seq].accepted)
+        count[p] = count[p] + 1;
+  end
+  bench_check(count[1 - finished] >= 90,
+              $sformatf("partition %0d: fab%0d had %0d of 100 requests taken when fab%0d had all of them", part,
+                        1 - finished, count[1 - finished], finished));
+  wait_quiet(20);
+endtask
+
 static task run_pipeline();
+  first_allocation();
   run_latency();
   for (int distance = 1; distance <= 6; distance++)
     forwarding_misses(distance);
   for (int distance = 1; distance <= 4; distance++)
     forwarding_write_read(distance);
+  for (int part = 0; part < 4; part++)
+    for (int parity = 0; parity < 2; parity++)
+      bank_conflict(part, parity);
+  for (int part = 0; part < 4; part++)
+    port_fairness(part);
 endtask

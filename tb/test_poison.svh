@@ -47,6 +47,8 @@ static task run_poison();
   longint report;
   log_entry_t entries [$];
   int data_poison_events;
+  logic [32:0] held_lines [16];
+  logic [32:0] race_lines [2];
 
   models_set_latency(6, 6);
 
@@ -134,6 +136,10 @@ static task run_poison();
   seqs[3] = issue_read(0, line_address(part, set, 22'h7A010));
   seqs[4] = issue_read(0, line);
 
+  // Three hits queue behind the held read in its pseudo-channel
+  for (int i = 0; i < 3; i++)
+    seqs[6 + i] = issue_read(0, lines[i]);
+
   // Once the three fills are in, a second read of the line allocates, and
   // its MISS must wait for the same writeback
   for (int i = 0; i < 3; i++)
@@ -142,8 +148,10 @@ static task run_poison();
   wait_answered(seqs[4], 3000);
   wait_answered(seqs[5], 3000);
   wait_quiet(30);
-  for (int i = 0; i < 3; i++)
+  for (int i = 0; i < 3; i++) begin
     expect_response(seqs[i], 1'b0, 1'b0, 8'h00, "slow fill beside the dirty line");
+    expect_response(seqs[6 + i], 1'b1, 1'b0, 8'h00, "hit queued behind the held read");
+  end
   expect_command(seqs[3], mark, CMD_MISS, 0, "miss that evicts the dirty line");
   index = find_command(mark, part, local_address(requests[seqs[3]].addr));
   if (index >= 0)
@@ -238,6 +246,71 @@ static task run_poison();
   read_line(0, line, seq);
   bench_check(seq >= 0 && requests[seq].rsp_poison && (requests[seq].rsp_mask & 8'h0C) == 8'h0C,
               "racing fill: poisoned line lost its poison");
+
+  // Sixteen invalidated dirty lines with their writebacks in flight at
+  // once; each read of one of them must wait for its own writeback, while
+  // hits in the same sets queue behind it and must not let it go early
+  for (int i = 0; i < 16; i++)
+    seqs[i] = issue_read(i % 2, line_address(i % 4, 240 + 4 * i, 22'h9C100 + i));
+  for (int i = 0; i < 16; i++)
+    wait_answered(seqs[i]);
+  mark = commands.size();
+  for (int i = 0; i < 16; i++) begin
+    held_lines[i] = line_address(i % 4, 240 + 4 * i, 22'h9C000 + i);
+    seqs[i] = issue(i % 2, held_lines[i], 1'b1, 1'b1, 8'(i + 1));
+  end
+  for (int i = 0; i < 16; i++)
+    wait_answered(seqs[i]);
+  wait_quiet(20);
+  for (int n = 0; n < 4; n++)
+    ddr_hold[n] = 1'b1;
+  for (int i = 0; i < 16; i++)
+    firmware_op(FW_INVAL_WAY, i % 4, 240 + 4 * i, command_way(seqs[i], mark));
+  mark = commands.size();
+  for (int i = 0; i < 16; i++) begin
+    seqs[i] = issue_read(i % 2, held_lines[i]);
+    seqs[16 + i] = issue_read(i % 2, line_address(i % 4, 240 + 4 * i, 22'h9C100 + i));
+  end
+  wait_cycles(40);
+  for (int n = 0; n < 4; n++)
+    ddr_hold[n] = 1'b0;
+  for (int i = 0; i < 32; i++)
+    wait_answered(seqs[i], 4000);
+  wait_quiet(20);
+  for (int i = 0; i < 16; i++) begin
+    expect_response(seqs[16 + i], 1'b1, 1'b0, 8'h00, $sformatf("held writebacks: hit queued behind held read %0d", i));
+    report = report_cycle(i % 4, local_address(held_lines[i]));
+    index = find_command(mark, i % 4, local_address(held_lines[i]));
+    bench_check(report >= 0 && index >= 0 && commands[index].cycle > report,
+                $sformatf("held writebacks: read of %h not issued after its writeback report", held_lines[i]));
+    expect_response(seqs[i], 1'b0, 1'b1, 8'(i + 1), $sformatf("held writebacks: read of invalidated line %0d", i));
+  end
+  models_set_latency(6, 6);
+
+  // A clean write of a line whose fill returns poisoned, placed at offsets
+  // around the fill's arrival: the fill's read keeps the fill's poison, and
+  // the line reads clean afterwards whichever comes first in the pipeline
+  for (int pair = 0; pair < 2; pair++)
+    for (int offset = -5; offset <= 1; offset++) begin
+      for (int p = 0; p < 2; p++) begin
+        part = pair + 2 * p;
+        race_lines[p] = line_address(part, 400 + 9 * (offset + 5), 22'h9D000 + 16 * pair + offset + 5);
+        preload_ddr(race_lines[p], 1'b1, 8'h33);
+        pch_latency[channel_of(race_lines[p])] = 20;
+        seqs[3 * p] = issue_read(p, race_lines[p]);
+        seqs[3 * p + 1] = issue(p, race_lines[p], 1'b1, 1'b0, 8'h00, 30 + offset);
+        seqs[3 * p + 2] = issue_read(p, race_lines[p], 30);
+      end
+      for (int i = 0; i < 6; i++)
+        wait_answered(seqs[i]);
+      wait_quiet(20);
+      for (int p = 0; p < 2; p++) begin
+        expect_response(seqs[3 * p], 1'b0, 1'b1, 8'h33, $sformatf("fill against a write at offset %0d: the fill's read", offset));
+        expect_response(seqs[3 * p + 2], 1'b1, 1'b0, 8'h00, $sformatf("fill against a write at offset %0d: read after the write",
+                                                                        offset));
+      end
+    end
+  models_set_latency(6, 6);
 
   // Every poisoned completion is logged, the fill of set 70 among them
   wait_quiet(30);

@@ -28,7 +28,7 @@ static task play_request(input int step, input logic [127:0] vector);
   writeback_mark = writebacks.size();
   seq = issue(port, line, vector[4], vector[47], vector[55:48]);
   wait_answered(seq);
-  wait_quiet(16);
+  wait_quiet(12);
 
   expect_response(seq, vector[56], vector[57], vector[57] ? vector[65:58] : 8'h00, what);
 
@@ -99,10 +99,10 @@ static task run_reference();
           forget_set(partition_of(line), set_of(line));
         firmware_op(kind, partition_of(line), set_of(line), int'(vector[49:48]), vector[127:96]);
         wait_status_idle($sformatf("reference step %0d", step));
-        wait_quiet(16);
+        wait_quiet(12);
       end
       STEP_QUIET: begin
-        wait_quiet(16);
+        wait_quiet(12);
         wait_status_idle($sformatf("reference step %0d", step));
       end
       STEP_END:

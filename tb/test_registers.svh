@@ -21,7 +21,7 @@ static task run_registers();
   bit aborted;
   int waits;
   int seq;
-  int seqs [12];
+  int seqs [80];
   int entries;
   int lost;
   int mark;
@@ -115,20 +115,36 @@ static task run_registers();
   log_count(entries, lost);
   bench_check(entries == 0, $sformatf("LOG_COUNT shows %0d entries after emptying", entries));
 
-  // Credits held while the neighbours keep them, and STATUS meanwhile
-  pch_hold[3] = 1'b1;
-  for (int i = 0; i < 10; i++)
-    seqs[i] = issue_read(0, line_address(1, set_with_parity(20 * i + 1, 1), 22'hD0100 + i));
-  wait_cycles(60);
-  expect_register(REG_CREDIT_PCH, 32'h0000_F000, 32'h0, "CREDIT_PCH with pch3 holding every command");
+  // Credits held while the neighbours keep them, and STATUS meanwhile. Two
+  // more commands than credits wait in each partition's command queues.
+  for (int k = 0; k < 8; k++)
+    pch_hold[k] = 1'b1;
+  for (int i = 0; i < 80; i++)
+    seqs[i] = issue_read(i % 2, line_address((i % 8) / 2, set_with_parity(12 * (i / 8) + 3, i % 2), 22'hD0100 + i));
+  wait_cycles(80);
+  expect_register(REG_CREDIT_PCH, 32'hFFFF_FFFF, 32'h0, "CREDIT_PCH with every pseudo-channel holding its commands");
   read_status(status);
   bench_check(!status[STATUS_IDLE], "STATUS.IDLE set while commands wait for credits");
-  pch_hold[3] = 1'b0;
-  for (int i = 0; i < 10; i++)
+  for (int k = 0; k < 8; k++)
+    pch_hold[k] = 1'b0;
+  for (int i = 0; i < 80; i++)
     wait_answered(seqs[i]);
   wait_quiet(30);
-  expect_register(REG_CREDIT_PCH, 32'hFFFF_FFFF, 32'h8888_8888, "CREDIT_PCH after pch3 released");
-  expect_register(REG_STATUS, 32'h0000_0040, 32'h0000_0040, "STATUS.IDLE after the traffic");
+  expect_register(REG_CREDIT_PCH, 32'hFFFF_FFFF, 32'h8888_8888, "CREDIT_PCH after the pseudo-channels released");
+
+  // STATUS at rest, read several times in a row
+  for (int i = 0; i < 6; i++)
+    expect_register(REG_STATUS, 32'h0000_007F, 32'h0000_0040, "STATUS at rest");
+
+  // More reads outstanding in one partition than its 64 completion tags
+  pch_latency[4] = 300;
+  pch_latency[5] = 300;
+  for (int i = 0; i < 80; i++)
+    seqs[i] = issue_read(i % 2, line_address(2, 5 * i + 1, 22'hD0180 + i));
+  for (int i = 0; i < 80; i++)
+    wait_answered(seqs[i], 8000);
+  wait_quiet(30);
+  models_set_latency(6, 6);
 
   pch_latency[4] = 400;
   fill_line = line_address(2, set_with_parity(60, 0), 22'hD0200);

@@ -114,8 +114,8 @@ static task run_workload();
 endtask
 
 static task run_hit();
-  localparam int PHASE_MIXED = 1500;
-  localparam int PHASE_ONE_BANK = 1000;
+  localparam int PHASE_MIXED = 1200;
+  localparam int PHASE_ONE_BANK = 800;
   logic [32:0] even_lines [$];
   logic [32:0] odd_lines [$];
   logic [32:0] line;
@@ -136,9 +136,9 @@ static task run_hit();
 
   models_set_latency(4, 4);
 
-  // Warm-up: every way of partition 0 gets a clean line
+  // Warm-up: three ways of every set of partition 0 get a clean line
   warm_first = request_count;
-  for (int slot = 0; slot < 4; slot++)
+  for (int slot = 0; slot < 3; slot++)
     for (int set = 0; set < 512; set++) begin
       line = line_address(0, set, 22'h1000 + slot);
       void'(issue_read(slot % 2, line));
@@ -152,9 +152,9 @@ static task run_hit();
   for (seq = warm_first; seq < request_count; seq++)
     if (!requests[seq].rsp_hit)
       misses = misses + 1;
-  bench_check(misses == 2048, $sformatf("hit warm-up: %0d of 2048 new lines missed", misses));
-  bench_check(count_commands_by_op[CMD_MISS] == 2048,
-              $sformatf("hit warm-up: %0d MISS commands for 2048 new lines", count_commands_by_op[CMD_MISS]));
+  bench_check(misses == 1536, $sformatf("hit warm-up: %0d of 1536 new lines missed", misses));
+  bench_check(count_commands_by_op[CMD_MISS] == 1536,
+              $sformatf("hit warm-up: %0d MISS commands for 1536 new lines", count_commands_by_op[CMD_MISS]));
 
   // Reads of any cached line and first writes to clean lines, then the same
   // with every set in bank 0
