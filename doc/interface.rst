@@ -319,7 +319,7 @@ Port                        Dir  Width   Description
 ``bist_fail``               out  4       compare failed, per macro, fixed delay
 ==========================  ===  ======  ==============================================
 
-The partition holds 24 request credits (the merge-buffer depth), 6 credits
+The partition holds 16 request credits (the merge-buffer depth), 6 credits
 for each response port and 4 event credits after reset. Six response credits
 cover the five-cycle round trip of a credit, so one partition can answer one
 request a cycle on one port. Macro ``k`` of

@@ -78,7 +78,7 @@ quarantine check) has three stages and no more; T3 is the longest.
 Merge buffer
 ~~~~~~~~~~~~
 
-The merge buffer has 24 entries (a parameter between 16 and 32). Every
+The merge buffer has 16 entries (a parameter between 16 and 32). Every
 request takes an entry, and the top holds one credit per entry. In the
 insertion cycle the new line address is compared with every valid entry. A
 match links the new entry behind the youngest entry of that line, and the new
@@ -281,6 +281,16 @@ every clock at 10 ns, ``scan_en`` and ``test_mode`` set by case analysis) and
 
 Sizes
 -----
+
+The merge-buffer depth was set after the first synthesis to come nearest the
+partition's estimate of 24,000 cells. Flow synthesis of the partition gave
+42,789 cells at depth 16, 45,386 at 24 and 47,388 at 32
+(``scripts/synth_depths.py``), so the depth is 16. Even so the partition is
+78% over its estimate, and the planned size is corrected to 43,000 cells. The
+largest contributors are the 64-entry completion tracker, the 2,048-bit
+dirty array and the forwarding paths, none of which the first estimate
+counted. The workload and hit runs reach 2.0 and 1.0 requests a cycle at
+depths 16 and 32 alike (``scripts/throughput_depths.py``).
 
 ==================  ==============================  ==========================
 Level               Cells (estimate)                Macros

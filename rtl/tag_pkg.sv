@@ -3,7 +3,7 @@ package tag_pkg;
 
   // Sizes
   localparam int unsigned NUM_PARTITIONS = 4;
-  localparam int unsigned MB_DEPTH = 24;
+  localparam int unsigned MB_DEPTH = 16;
   localparam int unsigned NUM_SETS = 512;
   localparam int unsigned NUM_WAYS = 4;
   localparam int unsigned TAG_BITS = 22;
