@@ -1,0 +1,140 @@
+# hbm_tag_ctrl constraints for the func, shift and bist modes (ps, fF)
+source /opt/signoff/sdc.tcl
+
+# Mode
+# SDC_MODE names the mode; sign-off's own mode name stands in when it is unset.
+set mode func
+if {[info exists ::env(SDC_MODE)]} {
+    set mode $::env(SDC_MODE)
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift bist}} {
+    error "hbm_tag_ctrl.sdc: unknown mode $mode"
+}
+
+# Clocks
+# Scan shift runs every clock at 10 ns.
+if {$mode eq "shift"} {
+    array set period {clk 10000 hclk 10000 tck 10000}
+} else {
+    array set period {clk 1000 hclk 2500 tck 20000}
+}
+foreach clock {clk hclk tck} {
+    create_clock -name $clock -period $period($clock) [get_ports $clock]
+    set_clock_uncertainty -setup 30 [get_clocks $clock]
+    set_clock_uncertainty -hold 10 [get_clocks $clock]
+}
+
+# Test controls
+# Scan enable and test mode are static within each mode: both high while shifting, both
+# low in functional and BIST operation.
+set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports {scan_en test_mode}]
+
+# BIST selection at the error log
+# Shift leaves the collars' bist_owned registers free, since they are part of a chain.
+set bist_select [get_pins -of_objects [get_cells *bist_owned*] -filter "direction == output"]
+if {$mode eq "bist"} {
+    # Each log SRAM collar owns its macro through bist_owned, whose inverted output is
+    # held low here: BIST owns the macros.
+    set_case_analysis 0 $bist_select
+} elseif {$mode eq "func"} {
+    # bist_owned held low (QN high): the functional ports own the macros.
+    set_case_analysis 1 $bist_select
+}
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# SRAM macros
+# The fakeram views are typical only, so they carry a 10% derate.
+set typical_only [get_lib_cells */fakeram_*]
+set_timing_derate -early 0.90 -cell_delay $typical_only
+set_timing_derate -late 1.10 -cell_delay $typical_only
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Fabric ports, south edge
+set outside [at_mean_arrival clk]
+set fabric_inputs [get_ports -filter "direction == input" {fab0_* fab1_*}]
+set fabric_outputs [get_ports -filter "direction == output" {fab0_* fab1_*}]
+set_input_delay {*}$outside -max 450 $fabric_inputs
+set_input_delay {*}$outside -min 0 $fabric_inputs
+set_output_delay {*}$outside -max 450 $fabric_outputs
+set_output_delay {*}$outside -min 0 $fabric_outputs
+
+# Pseudo-channel and DDR5 writeback ports, north edge
+set memory_inputs [get_ports -filter "direction == input" {pch* ddr*}]
+set memory_outputs [get_ports -filter "direction == output" {pch* ddr*}]
+set_input_delay {*}$outside -max 400 $memory_inputs
+set_input_delay {*}$outside -min 0 $memory_inputs
+set_output_delay {*}$outside -max 400 $memory_outputs
+set_output_delay {*}$outside -min 0 $memory_outputs
+
+# AHB-Lite, west edge
+set outside [at_mean_arrival hclk]
+set ahb_inputs [get_ports -filter "direction == input" ahb_*]
+set ahb_outputs [get_ports -filter "direction == output" ahb_*]
+set_input_delay {*}$outside -max 1000 $ahb_inputs
+set_input_delay {*}$outside -min 0 $ahb_inputs
+set_output_delay {*}$outside -max 1000 $ahb_outputs
+set_output_delay {*}$outside -min 0 $ahb_outputs
+
+# TAP, west edge
+# jtag_tdo leaves on the falling edge of tck, which its register already models.
+set outside [at_mean_arrival tck]
+set tap_inputs [get_ports {jtag_tms jtag_tdi}]
+set_input_delay {*}$outside -max 8000 $tap_inputs
+set_input_delay {*}$outside -min 0 $tap_inputs
+set_output_delay {*}$outside -max 8000 [get_ports jtag_tdo]
+set_output_delay {*}$outside -min 0 [get_ports jtag_tdo]
+
+# Scan chains, west edge
+# Chains 18 and 19 belong to hclk and tck, the others to clk. Their ports take 40% of
+# the period of their clock, as the AHB and TAP ports do.
+foreach clock {clk hclk tck} bits {{0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17} 18 19} {
+    set outside [at_mean_arrival $clock]
+    set budget [expr {0.4 * $period($clock)}]
+    set inputs [get_ports [lmap bit $bits {format scan_in\[%d\] $bit}]]
+    set outputs [get_ports [lmap bit $bits {format scan_out\[%d\] $bit}]]
+    set_input_delay {*}$outside -max $budget $inputs
+    set_input_delay {*}$outside -min 0 $inputs
+    set_output_delay {*}$outside -max $budget $outputs
+    set_output_delay {*}$outside -min 0 $outputs
+}
+
+# Resets
+foreach port {rst_n hresetn trst_n} clock {clk hclk tck} {
+    # Each reset is asserted asynchronously, released through a two-flop synchronizer
+    # and forces its domain's ready and credit outputs low at once. One period of its
+    # own clock bounds it.
+    set_max_delay -ignore_clock_latency $period($clock) -from [get_ports $port]
+    # An asynchronous reset has no hold requirement at the port.
+    set_false_path -hold -from [get_ports $port]
+}
+
+# Reset release into the partitions' credit outputs
+# The partitions gate their credit outputs with rst_n, and a released rst_n finds the
+# credit registers behind that gate still cleared. No edge that the core reset
+# synchronizer launches on clk therefore reaches those outputs. The assertion is
+# asynchronous and keeps the bound set on rst_n above.
+set_false_path -from [get_cells *u_core_reset_sync.stage2*] -through [get_pins u_partition*/rst_n] -through [get_pins -filter "direction == output" u_partition*/*_credit]
+
+# Crossings
+foreach clock {hclk tck} {
+    # hclk and tck meet clk only in four-phase handshakes and two-flop synchronizers.
+    # One core period keeps each crossing's wires short and its data settled before the
+    # synchronized request arrives.
+    set_max_delay -ignore_clock_latency $period(clk) -from [get_clocks $clock] -to [get_clocks clk]
+    # The synchronizers and the handshake make hold across the crossing moot.
+    set_false_path -hold -from [get_clocks $clock] -to [get_clocks clk]
+    # The same holds for the acknowledge and status paths from clk back to hclk and tck.
+    set_max_delay -ignore_clock_latency $period(clk) -from [get_clocks clk] -to [get_clocks $clock]
+    # The synchronizers and the handshake make hold across the crossing moot.
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks $clock]
+}

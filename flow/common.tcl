@@ -1,0 +1,135 @@
+# Shared set-up of every OpenROAD stage
+source flow/platform.tcl
+
+set design $::env(DESIGN)
+set stage_dir $::env(STAGE_DIR)
+set report_dir $stage_dir/reports
+file mkdir $report_dir
+set_thread_count $::env(THREADS)
+
+# Physical views
+proc read_views {} {
+    global tech_lef cell_lefs macro_lefs design
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    if {$design eq "hbm_tag_ctrl"} {
+        read_lef $::env(PARTITION_DIR)/tag_partition.lef
+    }
+}
+
+# Timing corners, slow (SS) and fast (FF)
+# The macros have one typical view, which serves both corners under a 10% derate.
+# Stages before the clock tree load the slow corner alone, which halves the timing
+# work inside timing-driven placement.
+proc read_timing_views {{corners {slow fast}}} {
+    global macro_libs design
+    define_corners {*}$corners
+    foreach corner $corners {
+        set kit_corner [dict get {slow SS fast FF} $corner]
+        foreach lib [concat [corner_libs $kit_corner] $macro_libs] {
+            read_liberty -corner $corner $lib
+        }
+        if {$design eq "hbm_tag_ctrl"} {
+            read_liberty -corner $corner $::env(PARTITION_DIR)/tag_partition_${corner}.lib
+        }
+    }
+}
+
+proc load_stage {odb {corners {slow fast}}} {
+    read_timing_views $corners
+    read_db $odb
+    read_constraints
+}
+
+# The flow times the functional mode; sign-off takes every mode
+# A constraint that names nothing stops the flow: OpenSTA only warns about it.
+proc read_constraints {} {
+    global design platform_dir
+    set ::env(SDC_MODE) func
+    tee -variable messages [list read_sdc constraints/$design.sdc]
+    if {[regexp -line {^.*not found.*$} $messages missing]} {
+        error "constraints/$design.sdc names an object that does not exist: $missing"
+    }
+    source $platform_dir/setRC.tcl
+}
+
+# Every endpoint must be constrained
+# Scan outputs are the exception until the chains are stitched after placement, since
+# the RTL ties them low.
+proc check_constraints {} {
+    tee -variable report {check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}
+    set faults {}
+    foreach line [split $report \n] {
+        if {[regexp {^\s+(\S+)} $line -> name] && ![string match scan_out* $name]} {
+            lappend faults $name
+        } elseif {[regexp {^Warning: (.*)} $line -> heading] && ![regexp {unconstrained endpoints} $heading]} {
+            lappend faults $heading
+        }
+    }
+    if {[llength $faults] > 0} {
+        error "timing setup is incomplete: [lrange $faults 0 9]"
+    }
+}
+
+proc report_stage {name} {
+    global report_dir
+    set file $report_dir/$name.rpt
+    report_tns > $file
+    report_wns >> $file
+    report_worst_slack -max >> $file
+    report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+        -fields {slew capacitance fanout input_pin} -digits 1 >> $file
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+    report_design_area >> $file
+
+    # Threshold voltage mix of the standard cells
+    set mix {L 0 R 0 SL 0}
+    set total 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt]} {
+            dict incr mix $vt
+            incr total
+        }
+    }
+    set out [open $file a]
+    dict for {vt count} $mix {
+        puts $out [format "%-3s %7d cells %5.1f%%" $vt $count [expr {100.0 * $count / max($total, 1)}]]
+    }
+    close $out
+}
+
+# Worst setup slack per unit (the first two levels of a register's hierarchical name),
+# and the read and write paths of every SRAM
+proc report_units {file} {
+    set worst {}
+    foreach pin [all_registers -data_pins] {
+        set slack [get_property $pin slack_max]
+        if {$slack eq "INF" || $slack eq ""} {
+            continue
+        }
+        set name [get_full_name [get_cells -of_objects $pin]]
+        set unit [join [lrange [split $name .] 0 end-1] .]
+        set unit [regsub -all {\[[0-9]+\]} [join [lrange [split $unit .] 0 1] .] {}]
+        if {$unit eq ""} {
+            set unit "(top level)"
+        }
+        if {![dict exists $worst $unit] || $slack < [lindex [dict get $worst $unit] 0]} {
+            dict set worst $unit [list $slack [get_full_name $pin]]
+        }
+        dict incr count $unit
+    }
+    set out [open $file w]
+    puts $out [format "%-34s %9s %11s  %s" unit endpoints "slack (ps)" "worst endpoint"]
+    foreach {unit entry} [lsort -real -stride 2 -index {1 0} $worst] {
+        puts $out [format "%-34s %9d %11.1f  %s" $unit [dict get $count $unit] [lindex $entry 0] [lindex $entry 1]]
+    }
+    close $out
+    foreach macro [get_cells -filter "is_memory"] {
+        report_checks -path_delay max -through [get_pins -of_objects $macro -filter "direction == output"] \
+            -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 >> $file
+        report_checks -path_delay max -to [get_pins -of_objects $macro -filter "direction == input"] \
+            -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 >> $file
+    }
+}

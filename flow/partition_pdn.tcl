@@ -1,0 +1,16 @@
+# Partition grid: M1 and M2 rails, M5 and M6 straps, block pins on M6
+# The M6 straps keep the 5.4 um pitch of the M6 stripes left to the top, which lie
+# midway between them.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# SRAM supply pins are M4 straps, reached from the M5 straps above them
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeregfile_128x64} \
+    -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid sram -layers {M4 M5}

@@ -1,0 +1,71 @@
+# Placement: global placement with pins, port buffers, design repair, legalization
+source flow/common.tcl
+set level [expr {$design eq "tag_partition" ? "partition" : "top"}]
+
+load_stage $stage_dir/3_pdn.odb slow
+set_dont_use $dont_use_cells
+set port_buffer BUFx2_ASAP7_75t_$primary_vt
+
+# Routing layers for estimates
+# The partition routes up to M6 and the top up to M7; clocks stay on M4 and above.
+if {$level eq "partition"} {
+    set top_layer M6
+} else {
+    set top_layer M7
+}
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_wire_rc -clock -layer M5
+
+# Global placement, pins in between
+# The top's cells fill only a few percent of its core, and routability mode there kept
+# inflating and reverting without end, so the top places for timing alone.
+set density 0.62
+global_placement -skip_io -density $density
+source flow/${level}_pins.tcl
+if {$level eq "partition"} {
+    global_placement -timing_driven -routability_driven -density $density
+} else {
+    global_placement -timing_driven -density $density
+}
+
+# Port buffers and design repair
+# Nets held by case analysis (test mode, scan enable, BIST ownership) are skipped by
+# buffer_ports and repair_design, although they switch in other modes and test_mode
+# reaches every clock gate. Both therefore run with the case analysis lifted, and it
+# is set again before setup repair.
+set held {}
+foreach pin [concat [lmap port [all_inputs] {sta::find_pin [get_full_name $port]}] [all_registers -output_pins]] {
+    set value [sta::pin_case_logic_value $pin]
+    if {$value in {0 1}} {
+        lappend held $pin $value
+    }
+}
+foreach {pin value} $held {
+    unset_case_analysis $pin
+}
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+repair_design
+foreach {pin value} $held {
+    set_case_analysis $value $pin
+}
+
+# Setup repair and legalization
+# Setup repair at this stage mostly rebuffers the reset fan-out, which synthesis leaves
+# as chains of BUFx2, so the figures below show what the floorplan itself allows.
+repair_timing -setup -setup_margin 0 -max_passes 200
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+check_constraints
+report_stage 4_place
+report_units $report_dir/4_place_units.rpt
+report_clock_min_period -include_port_paths
+report_worst_slack -max
+report_tns
+
+write_db $stage_dir/4_place.odb
+write_verilog $stage_dir/4_place.v
