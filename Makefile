@@ -3,18 +3,27 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
-JOBS ?= 8
+JOBS ?= 7
 export PYTHONDONTWRITEBYTECODE := 1
 
 include flow/flow.mk
 
-.PHONY: test ci check-model check-leaf bench bench-partition bench-top early early-partition early-top \
+.PHONY: test ci ci-function ci-physical check-model check-leaf bench bench-partition bench-top early early-partition early-top \
         model signoff signoff-partition signoff-top throughput-depths clean
 
 # The test command that CI runs
 test: ci
 
-ci: check-model check-leaf bench partition-gpl early flow-check
+ci:
+	$(MAKE) -j2 ci-function ci-physical
+
+# Reference model, unit benches, then the bench and its mutants at both levels
+ci-function: check-model check-leaf
+	$(MAKE) bench MUTANTS=1
+
+# The partition through placement, the early constraint checks and the floorplan check
+ci-physical: partition-place
+	$(MAKE) flow-check early-partition early-top
 
 # Reference model and leaf units
 check-model:
@@ -23,20 +32,24 @@ check-model:
 check-leaf:
 	bash tests/leaf/run.sh
 
-# Bench on the RTL at both levels (the partition is tested where it stands)
+# Bench on the RTL at both levels (the partition is tested where it stands),
+# with the mutant check when MUTANTS=1
+comma := ,
+BENCH_CHECKS = lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
+
 bench: bench-partition bench-top
 
 bench-partition:
-	$(SIGNOFF) run signoff/tag_partition.toml --only lock,design,bench --out build/signoff/tag_partition.bench -j $(JOBS)
+	$(SIGNOFF) run signoff/tag_partition.toml --only $(BENCH_CHECKS) --out build/signoff/tag_partition.bench -j $(JOBS)
 
 bench-top:
-	$(SIGNOFF) run signoff/hbm_tag_ctrl.toml --only lock,design,bench --out build/signoff/hbm_tag_ctrl.bench -j $(JOBS)
+	$(SIGNOFF) run signoff/hbm_tag_ctrl.toml --only $(BENCH_CHECKS) --out build/signoff/hbm_tag_ctrl.bench -j $(JOBS)
 
 # Constraints and taps before routing
 early: early-partition early-top
 
-early-partition: $(PARTITION)/3_gpl.odb
-	$(SIGNOFF) run signoff/tag_partition.toml --early $(PARTITION)/3_gpl.odb --out build/signoff/tag_partition.early -j $(JOBS)
+early-partition: $(PARTITION)/4_place.odb
+	$(SIGNOFF) run signoff/tag_partition.toml --early $(PARTITION)/4_place.odb --out build/signoff/tag_partition.early -j $(JOBS)
 
 early-top: $(TOP)/1_synth.v
 	$(SIGNOFF) run signoff/hbm_tag_ctrl.toml --early $(TOP)/1_synth.v --out build/signoff/hbm_tag_ctrl.early -j $(JOBS)

@@ -13,7 +13,7 @@ gds = "build/flow/hbm_tag_ctrl/6_final.gds"
 name = "tag_partition"
 lef = "$partition/tag_partition.lef"
 gds = "$partition/6_final.gds"
-lib = { slow = "$partition/tag_partition_slow.lib", fast = "$partition/tag_partition_fast.lib" }
+lib = { slow = "$partition/tag_partition_slow.lib", typical = "$partition/tag_partition_typical.lib", fast = "$partition/tag_partition_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
@@ -47,6 +47,25 @@ vars = { SDC_MODE = "bist" }
 name = ["scan_in*", "scan_out*"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+# In scan shift every clock runs at 10 ns; the functional ports keep their budgets
+[[timing.port]]
+name = ["fab0_*", "fab1_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["pch*", "ddr*"]
+modes = ["shift"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["ahb_*", "jtag_*"]
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
