@@ -2,7 +2,7 @@
 source /opt/signoff/sdc.tcl
 
 # Mode
-# SDC_MODE names the mode; sign-off's own mode name stands in when it is unset.
+# SDC_MODE names the mode. Sign-off's own mode name stands in when it is unset.
 set mode func
 if {[info exists ::env(SDC_MODE)]} {
     set mode $::env(SDC_MODE)

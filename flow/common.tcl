@@ -1,4 +1,4 @@
-# Shared set-up of every OpenROAD stage
+# Common set-up of every OpenROAD stage
 source flow/platform.tcl
 
 set design $::env(DESIGN)
@@ -43,7 +43,7 @@ proc load_stage {odb {corners {slow fast}}} {
     read_constraints
 }
 
-# The flow times the functional mode; sign-off takes every mode
+# The flow times the functional mode, and sign-off takes every mode.
 # A constraint that names nothing stops the flow: OpenSTA only warns about it.
 proc read_constraints {} {
     global design platform_dir
@@ -73,6 +73,7 @@ proc check_constraints {} {
     }
 }
 
+# Timing, electrical, area and Vt reports of a stage
 proc report_stage {name} {
     global report_dir
     set file $report_dir/$name.rpt

@@ -79,7 +79,8 @@ source flow/partition_pins.tcl
 # Stripes of M6 for the top
 # One third of the M6 tracks is left to the top as a 1.8 um stripe in every 5.4 um strap
 # pitch, midway between the partition's own M6 straps (offset 0.513 um, see the grid
-# script). The obstructions keep the partition's router out; the abstract leaves them free.
+# script). The obstructions keep the partition's router out, and the abstract leaves
+# them free.
 set strap_pitch 5.4
 set stripe_height 1.8
 set stripe_offset 2.649

@@ -1,6 +1,6 @@
 # Partition pin placement, by edge and port group
-# Requests, responses and the top's own interfaces on the south edge, with the clock
-# and reset in its middle; pseudo-channel and DDR5 ports on the north edge.
+# Requests, responses and the top's own interfaces go on the south edge, with the
+# clock and reset in its middle. Pseudo-channel and DDR5 ports go on the north edge.
 set south_patterns {req_* rsp0_* rsp1_* cfg_* stat_* evt_* bist_* scan_* test_mode}
 set north_patterns {pch0_* pch1_* ddr_*}
 proc port_names {patterns} {

@@ -7,7 +7,7 @@ set_dont_use $dont_use_cells
 set port_buffer BUFx2_ASAP7_75t_$primary_vt
 
 # Routing layers for estimates
-# The partition routes up to M6 and the top up to M7; clocks stay on M4 and above.
+# The partition routes up to M6 and the top up to M7. Clocks stay on M4 and above.
 if {$level eq "partition"} {
     set top_layer M6
 } else {
@@ -32,7 +32,8 @@ if {$level eq "partition"} {
 # Nets held by case analysis (test mode, scan enable, BIST ownership) are skipped by
 # buffer_ports and repair_design, although they switch in other modes and test_mode
 # reaches every clock gate. Both therefore run with the case analysis lifted, and it
-# is set again before setup repair.
+# is set again before setup repair. The 10% margins leave room for legalization, which
+# took one long net 4 ps past its slew limit without them.
 set held {}
 foreach pin [concat [lmap port [all_inputs] {sta::find_pin [get_full_name $port]}] [all_registers -output_pins]] {
     set value [sta::pin_case_logic_value $pin]
@@ -45,7 +46,7 @@ foreach {pin value} $held {
 }
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 foreach {pin value} $held {
     set_case_analysis $value $pin
 }

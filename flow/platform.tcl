@@ -19,7 +19,8 @@ foreach name $macro_names {
     lappend macro_libs $platform_dir/lib/NLDM/$name.lib
 }
 
-# Standard cells by corner (SS, TT, FF); the first Vt carries flops and clock buffers
+# Standard cells by corner (SS, TT, FF)
+# The first Vt named carries the flops and clock buffers.
 proc corner_libs {corner} {
     global platform_lib vt_list
     set libs {}

@@ -1,7 +1,7 @@
 # Top pin placement, by edge and port group
-# Fabric ports, clock and reset at the middle of the south edge; AHB, TAP, scan and
-# the other clocks on the west edge beside the south strip, above the log SRAMs; each
-# partition's pseudo-channel and DDR5 ports on the north edge right above it.
+# Fabric ports, clock and reset go to the middle of the south edge. AHB, TAP, scan
+# and the other clocks go on the west edge beside the south strip, above the log
+# SRAMs, and each partition's pseudo-channel and DDR5 ports on the north edge above it.
 proc port_names {patterns} {
     set names {}
     foreach pattern $patterns {
