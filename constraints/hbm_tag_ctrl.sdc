@@ -118,12 +118,14 @@ foreach port {rst_n hresetn trst_n} clock {clk hclk tck} {
     set_false_path -hold -from [get_ports $port]
 }
 
-# Reset release into the partitions' credit outputs
-# The partitions gate their credit outputs with rst_n, and a released rst_n finds the
-# credit registers behind that gate still cleared. No edge that the core reset
-# synchronizer launches on clk therefore reaches those outputs. The assertion is
-# asynchronous and keeps the bound set on rst_n above.
-set_false_path -from [get_cells *u_core_reset_sync.stage2*] -through [get_pins u_partition*/rst_n] -through [get_pins -filter "direction == output" u_partition*/*_credit]
+# Reset release into the completion credit outputs
+# The partitions gate their completion credit outputs with rst_n, and a released
+# rst_n finds the credit registers behind that gate still cleared, so no edge that
+# the core reset synchronizer launches on clk reaches these ports. The bench asserts
+# it: every completion credit output stays low from the fall of rst_n until eight
+# cycles after its release (tb/reset_release_check.svh). The assertion of the reset
+# is asynchronous and keeps the bound set on rst_n above.
+set_false_path -from [get_cells *u_core_reset_sync.stage2*] -through [get_pins u_partition*/rst_n] -to [get_ports {pch*_cpl_credit ddr*_wbc_credit}]
 
 # Crossings
 foreach clock {hclk tck} {

@@ -362,9 +362,12 @@ module hbm_tag_ctrl_tb;
     `include "test_registers.svh"
     `include "test_bist.svh"
     `include "test_resets.svh"
+    `include "test_buckets.svh"
+    `include "test_updates.svh"
   endclass
 
   `include "bench_processes.svh"
+  `include "reset_release_check.svh"
 
   // Core clock. The bench samples and drives at the falling edge, so every
   // value it reads there is the one the next rising edge will see.
@@ -446,8 +449,8 @@ module hbm_tag_ctrl_tb;
 
     // Watchdog at about three times the cycles each run needs
     case (test_name)
-      "workload", "hit", "pipeline", "poison", "registers": watchdog_ns = 20_000.0 * period_ns;
-      "errors", "resets": watchdog_ns = 30_000.0 * period_ns;
+      "workload", "hit", "pipeline", "poison", "registers", "buckets": watchdog_ns = 20_000.0 * period_ns;
+      "errors", "resets", "updates": watchdog_ns = 30_000.0 * period_ns;
       "firmware": watchdog_ns = 40_000.0 * period_ns;
       "bist": watchdog_ns = 60_000.0 * period_ns;
       default: watchdog_ns = 80_000.0 * period_ns;
@@ -465,6 +468,8 @@ module hbm_tag_ctrl_tb;
       "registers": bench::run_registers();
       "bist":      bench::run_bist();
       "resets":    bench::run_resets();
+      "buckets":   bench::run_buckets();
+      "updates":   bench::run_updates();
       default:     bench::bench_fail($sformatf("unknown test %s", test_name));
     endcase
 
