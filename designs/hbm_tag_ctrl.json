@@ -101,7 +101,9 @@
       "+test=firmware",
       "+test=registers",
       "+test=bist",
-      "+test=resets"
+      "+test=resets",
+      "+test=buckets",
+      "+test=updates"
     ],
     "timescale": "1ns/1ps"
   },

@@ -176,6 +176,13 @@ int          ddr_wbc_credits [4];
 int          ddr_latency     [4];
 bit          ddr_hold        [4];
 
+// Reports held back, and the one line to release a set number of cycles
+// after a request is accepted
+bit          ddr_report_hold  [4];
+int          ddr_release_seq  [4];
+int          ddr_release_delay [4];
+logic [30:0] ddr_release_line [4];
+
 logic        ddr_wb_credit_next  [4];
 logic        ddr_wbc_valid_next  [4];
 logic [30:0] ddr_wbc_addr_next   [4];

@@ -34,6 +34,8 @@ static function void models_reset();
     ddr_wb_credit_next[n] = 1'b0;
     ddr_wbc_valid_next[n] = 1'b0;
     ddr_wbc_addr_next[n] = '0;
+    ddr_report_hold[n] = 1'b0;
+    ddr_release_seq[n] = -1;
   end
   for (int part = 0; part < 4; part++)
     for (int tag = 0; tag < 64; tag++)
@@ -54,7 +56,7 @@ static function bit models_idle();
     if (pch_queue[k].size() != 0 || pch_work[k].size() != 0 || pch_cpl_queue[k].size() != 0)
       return 1'b0;
   for (int n = 0; n < 4; n++)
-    if (ddr_queue[n].size() != 0 || ddr_work[n].size() != 0 || ddr_report_queue[n].size() != 0)
+    if (ddr_queue[n].size() != 0 || ddr_work[n].size() != 0 || (ddr_report_queue[n].size() != 0 && !ddr_report_hold[n]))
       return 1'b0;
   return 1'b1;
 endfunction
@@ -276,11 +278,29 @@ static function void ddr_receive(input int n);
               $sformatf("ddr%0d: %0d writebacks held, more than its credits", n, ddr_queue[n].size()));
 endfunction
 
+// While reports are held, the one named by ddr_release_line goes out so
+// that its wbc edge comes ddr_release_delay cycles after the acceptance of
+// request ddr_release_seq
+static function int ddr_release_index(input int n);
+  int seq;
+  seq = ddr_release_seq[n];
+  if (seq < 0 || !requests[seq].accepted || cycle + 1 != requests[seq].accept_cycle + ddr_release_delay[n])
+    return -1;
+  ddr_release_seq[n] = -1;
+  if (ddr_wbc_credits[n] > 0)
+    foreach (ddr_report_queue[n][i])
+      if (ddr_report_queue[n][i] == ddr_release_line[n])
+        return i;
+  bench_fail($sformatf("ddr%0d: report of %h cannot go out when it is due", n, ddr_release_line[n]));
+  return -1;
+endfunction
+
 static function void ddr_step(input int n);
   writeback_t writeback;
   readout_t readout;
   logic [32:0] key;
   int bucket;
+  int pick;
 
   ddr_wb_credit_next[n] = 1'b0;
   ddr_wbc_valid_next[n] = 1'b0;
@@ -324,8 +344,10 @@ static function void ddr_step(input int n);
     ddr_report_queue[n].push_back(writeback.addr);
   end
 
-  if (ddr_report_queue[n].size() != 0 && ddr_wbc_credits[n] > 0) begin
-    writeback.addr = ddr_report_queue[n].pop_front();
+  pick = ddr_report_hold[n] ? ddr_release_index(n) : 0;
+  if (ddr_report_queue[n].size() != 0 && ddr_wbc_credits[n] > 0 && pick >= 0) begin
+    writeback.addr = ddr_report_queue[n][pick];
+    ddr_report_queue[n].delete(pick);
     writeback.cycle = cycle + 1;
     writeback.part = n;
     writeback_reports.push_back(writeback);

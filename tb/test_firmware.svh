@@ -10,6 +10,53 @@ static function int count_set_evicts(input int from, input int part, input int s
   return total;
 endfunction
 
+// An INJECT waits while a full command queue stops issue, and OP_FLIP is
+// rewritten meanwhile. The operation must keep the flip it was written with
+// (one tag bit, corrected), not the new one (two bits, uncorrectable).
+static task inject_behind_held_traffic();
+  logic [32:0] line;
+  logic [31:0] status;
+  log_entry_t entries [$];
+  int part;
+  int set;
+  int seq;
+  int mark;
+  int way;
+
+  part = 1;
+  set = 140;
+  line = line_address(part, set, 22'hC3000);
+  mark = commands.size();
+  read_line(0, line, seq);
+  way = command_way(seq, mark);
+  wait_quiet(30);
+  log_drain(entries);
+
+  pch_hold[2 * part] = 1'b1;
+  for (int i = 0; i < 24; i++)
+    void'(issue_read(0, line_address(part, set_with_parity(160 + 2 * i, 0), 22'hC3100 + i)));
+  wait_cycles(60);
+  ahb_write(REG_OP_FLIP, 32'h0000_0010);
+  ahb_write(REG_OP, {16'h0, 9'(set), 2'(way), 2'(part), FW_INJECT});
+  ahb_write(REG_OP_FLIP, 32'h0000_0300);
+  read_status(status);
+  bench_check(status[STATUS_OP_BUSY], "INJECT behind held traffic: finished before OP_FLIP was rewritten");
+  pch_hold[2 * part] = 1'b0;
+  wait_op_done("INJECT behind held traffic");
+  wait_quiet(30);
+  ahb_write(REG_OP_FLIP, 32'h0);
+
+  mark = commands.size();
+  read_line(1, line, seq);
+  expect_response(seq, 1'b1, 1'b0, 8'h00, "INJECT behind held traffic: read of the injected way");
+  expect_command(seq, mark, CMD_RD, way, "INJECT behind held traffic: read of the injected way");
+  wait_quiet(30);
+  log_drain(entries);
+  bench_check(entries.size() == 1 && entries[0].code == EVENT_TAG_CE && entries[0].addr == local_address(line) &&
+              int'(entries[0].way) == way,
+              $sformatf("INJECT behind held traffic: %0d log entries, expected one TAG_CE of the line", entries.size()));
+endtask
+
 static task run_firmware();
   logic [32:0] line;
   logic [32:0] dirty_lines [$];
@@ -144,4 +191,6 @@ static task run_firmware();
     read_line(i % 2, dirty_lines[i], seq);
     expect_response(seq, 1'b1, masks[i] != 8'h00, masks[i], $sformatf("line %0d after FLUSH_ALL", i));
   end
+
+  inject_behind_held_traffic();
 endtask

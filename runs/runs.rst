@@ -1,0 +1,61 @@
+Runs
+====
+
+One row for each run of the flow that decided something. WNS and TNS are at
+the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty,
+with ideal clocks before the clock tree. Hold, global-route overflow and DRC
+are not measured before routing. SRAM timing rests on the typical-only macro
+views, so slack near the macros is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells / area
+   * - depth 24, first full RTL
+     - e7ac678 (flow scripts uncommitted)
+     - ``tag_partition``
+     - placement
+     - +7.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 45,386 synthesized
+   * - depth 16
+     - PLACE_COMMIT
+     - ``tag_partition``
+     - placement
+     - PART_WNS
+     - 0
+     - not run
+     - not run
+     - not run
+     - PART_CELLS
+   * - top with the partition abstract
+     - PLACE_COMMIT
+     - ``hbm_tag_ctrl``
+     - placement
+     - TOP_WNS
+     - 0
+     - not run
+     - not run
+     - not run
+     - TOP_CELLS
+
+Records:
+
+* ``bench-integration.rst``: the first bench run on the whole RTL, and the
+  Verilator behaviour behind its failures.
+* ``placement.rst``: the partition and the top at placement, with the merge
+  buffer at 16 entries.
+* ``mutants.rst``: the first mutant runs and the tests that answered the
+  survivors.
