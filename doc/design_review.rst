@@ -40,7 +40,7 @@ marked "planned".
      - serious
      - UE ways keep their raw 32 bits on every row write; forwarded rows
        carry a per-way UE flag.
-     - bench ``test=ecc``; reference vectors
+     - bench ``test=errors``; reference vectors
    * - DR-04
      - BIST left the tables full of ones, destroyed dirty lines and collided
        with fills.
@@ -54,7 +54,7 @@ marked "planned".
      - serious
      - Ready and credit-return outputs are gated by the asynchronously
        asserted reset; the neighbours share ``rst_n``.
-     - bench ``test=reset``
+     - bench ``test=resets``
    * - DR-06
      - A cached poisoned line had nowhere to keep its chunk mask.
      - serious
@@ -88,12 +88,12 @@ marked "planned".
      - The tracker keeps the known poison and ORs it with the completion's;
        with R2-1, a miss of a line whose writeback is outstanding waits for
        it.
-     - bench ``test=order``
+     - bench ``test=poison`` (writeback hold with a slow DDR5)
    * - DR-11
      - Forwarding in T2 could not serve an operation one cycle behind.
      - serious
      - Forwarding moves into T3; with R2-3 it has four sources.
-     - ``pipeline.m``; bench ``test=order``; placed timing of T3
+     - ``pipeline.m``; bench ``test=pipeline``; placed timing of T3 (+75.8 ps, see the placement record)
    * - DR-12
      - The top's 1.9% drop share could not be met with one strap per bump
        row and column.
@@ -105,7 +105,7 @@ marked "planned".
      - serious
      - The top's third of M6 is given as stripes interleaved with the
        partition's straps.
-     - floorplan check script; partition ``ir`` check (planned)
+     - floorplan check script (33.9% of M6 tracks left free); partition ``ir`` check (planned)
    * - DR-14
      - The north budget left the top 50 ps, which one port buffer uses.
      - minor
@@ -125,25 +125,25 @@ marked "planned".
      - The overwriting command carries ``cmd_evict`` so the pseudo-channel
        reads the victim out first; a writeback tracker holds ``MISS``,
        ``UNC_RD`` and ``UNC_WR`` of that line until the writeback is reported.
-     - bench ``test=order``; ``messages.m``
+     - bench ``test=poison``; ``messages.m``
    * - R2-2
      - An uncorrectable HBM data error on a read hit poisoned nothing.
      - serious
      - Every ``RD`` asks for a completion; a poisoned one updates the tag,
        record and quarantine table and logs an event.
-     - reference vectors (``HBM_ERROR`` steps); bench ``test=poison``
+     - reference vectors (``HBM_ERROR`` steps); bench ``test=updates``
    * - R2-3
      - Operations three and four cycles behind a row write read the old row.
      - serious
      - Two history registers keep the last written rows as forwarding
        sources.
-     - ``pipeline.m``; bench ``test=order`` (distances 1 to 4)
+     - ``pipeline.m``; bench ``test=pipeline`` (distances 1 to 4)
    * - R2-4
      - The TAP and its crossing were not reset while ``tck`` was stopped.
      - serious
      - The TAP controller, instruction register and the crossing's request
        flop reset asynchronously on ``trst_n`` and stay out of scan.
-     - bench ``test=reset`` (``trst_n`` without ``tck``)
+     - bench ``test=resets`` and ``test=bist`` (``trst_n`` without ``tck``)
    * - R2-5
      - A poisoned write to a poisoned line left the old mask in the record.
      - serious
@@ -156,4 +156,4 @@ marked "planned".
      - serious
      - Buckets are ``set[6:0]`` in both tables, so the row read with the
        lookup holds every record a victim can have.
-     - reference vectors; ``pipeline.m``
+     - reference vectors; ``pipeline.m``; bench ``test=buckets``

@@ -1,7 +1,7 @@
 Placement of both levels
 ========================
 
-Both levels were taken through synthesis, floorplan, power grid and placement
+Both levels were taken, on commit a8f9bb2 from a clean checkout, through synthesis, floorplan, power grid and placement
 with the merge buffer at 16 entries. Timing is at the slow corner with 5% OCV,
 30 ps setup uncertainty and ideal clocks; SRAM arcs come from typical-only
 views with a 10% derate, so slack at the macros is an estimate.
@@ -39,11 +39,15 @@ Top
 The top holds the four partitions as abstracts written from the placed
 partition, 26,296 cells of its own and the two log SRAMs. The outline follows
 from the partition size: 616.2 x 198.2 um (3.1:1), 11.664 um channels and an
-8.1 um north strip. The worst slack is +18.2 ps on the lost-event counter of
-the error log. The path from the core reset synchronizer through a partition's
-``rst_n`` to the merge-buffer credit register has +5.9 ps. The same release
-into the completion credit ports missed by 300 ps; it is now a false path
-backed by a bench assertion (``tb/reset_release_check.svh``).
+8.1 um north strip. A first run, with the reset-release false path covering
+every partition credit output, had +18.2 ps on the lost-event counter of the
+error log. That exception now ends at the completion credit ports, which a
+bench assertion backs (``tb/reset_release_check.svh``); the release into the
+merge-buffer credit register is timed and has +8.4 ps (core reset
+synchronizer, 450 ps of distribution to ``u_partition3/rst_n``, the
+partition's 445 ps arc to ``req_credit``). The worst slack of that run is
++0.6 ps, on an error-log entry register. The same release into the completion
+credit ports missed by 300 ps when it was timed.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +60,7 @@ backed by a bench assertion (``tb/reset_release_check.svh``).
      - 26,296
    * - placed cells (without taps)
      - 42,995
-     - 26,963
+     - 26,976
    * - utilization
      - 52.5% of 19,712 um2
      - (partitions fixed)
@@ -65,7 +69,7 @@ backed by a bench assertion (``tb/reset_release_check.svh``).
      - 4.3%
    * - WNS / TNS
      - +0.3 ps / 0
-     - +18.2 ps / 0
+     - +0.6 ps / 0
 
 Not run: clock tree, hold, scan, routing and IR. The partition abstract is
 written from placement with its clock-tree delays zeroed, which must change

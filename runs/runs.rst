@@ -31,25 +31,35 @@ views, so slack near the macros is an estimate.
      - not run
      - 45,386 synthesized
    * - depth 16
-     - PLACE_COMMIT
+     - a8f9bb2
      - ``tag_partition``
      - placement
-     - PART_WNS
+     - +0.3
      - 0
      - not run
      - not run
      - not run
-     - PART_CELLS
-   * - top with the partition abstract
-     - PLACE_COMMIT
+     - 42,785 synthesized, 42,995 placed, 52.5%
+   * - top, reset exception over every partition credit
+     - e851f1f (flow helper's tree)
      - ``hbm_tag_ctrl``
      - placement
-     - TOP_WNS
+     - +18.2
      - 0
      - not run
      - not run
      - not run
-     - TOP_CELLS
+     - 26,296 synthesized
+   * - top with the partition abstract
+     - a8f9bb2
+     - ``hbm_tag_ctrl``
+     - placement
+     - +0.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 26,296 synthesized, 26,976 placed
 
 Records:
 

@@ -18,7 +18,31 @@ open item is listed in `signoff/pending`.
 
 ## Targets and results
 
-FIGURES_TABLE
+Figures come from the runs recorded in `runs/` on commit a8f9bb2 (RTL, bench
+and flow as landed). Timing is at placement with ideal clocks, so it is not a
+sign-off figure; SRAM arcs come from typical-only views and are estimates.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Core clock | 1.0 ns at SS, 0.63 V, 100 C | placement WNS +0.3 ps (partition), +0.6 ps (top), TNS 0 | `runs/placement.rst` |
+| Uncertainty | 30 ps setup, 10 ps hold | set in every mode; hold not analysed before the clock tree | `constraints/` |
+| Unloaded latency | at most 11 cycles | exactly 10, asserted for every op, port, partition and bank | bench `test=pipeline` |
+| Miss throughput | at least 1.99 requests a cycle | 2.0 | bench `test=workload` |
+| Hit throughput | at least 0.99 lookups a cycle | 1.0 (also at merge-buffer depths 16 and 32) | bench `test=hit`, `scripts/throughput_depths.py` |
+| Partition size | about 24,000 cells (estimate), ceiling 48,000 | 42,785 synthesized, 42,995 placed | `scripts/synth_depths.py`, `runs/placement.rst` |
+| Top's own size | about 14,000 cells (estimate), ceiling 28,000 | 26,296 synthesized, 26,976 placed | `runs/placement.rst` |
+| Partition outline | near square, 52% utilization | 142.56 um square, 52.5% | `scripts/check_floorplan.py` |
+| Top outline | about 3:1, channels at most 12 um | 616.2 x 198.2 um (3.1:1), channels 11.664 um | `scripts/check_floorplan.py` |
+| M6 left to the top | one third of the tracks | 33.9% in 26 stripes | `scripts/check_floorplan.py` |
+| SLVT share | at most 35% of cells | 4.4% (partition), 4.3% (top) | `runs/placement.rst` |
+| Static IR | 3% per rail at 1.25 times the all-miss power | not measured yet (shares 0.5% partition, 1.9% top) | `signoff/pending` |
+| Mutants | 85% of 30, 70% of 20 in control | partition 29/30 and 19/20; top 26/30 and 16/20 | `runs/mutants.rst` |
+| Coverage | 90% of lines and branches | 98.3% of lines, 95.3% of branches (before the last two runs were added) | `signoff run --only coverage` |
+
+The whole block comes to about 198,000 placed cells (four partitions and the
+top's own logic), against the 110,000 of the requirements. The specification's
+Sizes section gives the counts at each merge-buffer depth and what the estimate
+left out.
 
 ## Documents
 
