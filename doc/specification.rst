@@ -90,7 +90,10 @@ see each other's poison.
 Issue select picks, each cycle, the oldest entry whose bank is free and for
 which every resource its verdict may need is reserved (a command slot, a
 response slot, a completion tracker entry and a writeback slot). Event slots
-are not reserved, so an error event can be dropped (see Errors). Oldest-first keeps the entries of one line, and of one set, in arrival
+are not reserved, so an error event can be dropped (see Errors). Poison
+updates and firmware operations take no tracker entry and do not wait for
+one: with all 64 entries waiting on poisoned completions, the updates that
+free them must still issue. Oldest-first keeps the entries of one line, and of one set, in arrival
 order. A bank is busy in the cycle its write register drives it. An entry is
 freed, and its credit returned, when it issues.
 

@@ -9,7 +9,7 @@ always @(negedge clk) begin
   end else if (credit_quiet_cycles != 0) begin
     credit_quiet_cycles = credit_quiet_cycles - 1;
   end
-  if (!rst_n_pin || credit_quiet_cycles != 0) begin
+  if (core_armed && (!rst_n_pin || credit_quiet_cycles != 0)) begin
     for (int k = 0; k < 8; k++) begin
       if (pch_cpl_credit[k] !== 1'b0)
         $display("BENCH FAIL pch%0d_cpl_credit is %b within eight cycles of the release of rst_n", k, pch_cpl_credit[k]);

@@ -285,5 +285,5 @@ static task run_updates();
   report_clear_sweep(0);
   report_clear_sweep(1);
   report_of_rewritten_line();
-  // MEASURE tracker_full_of_poison(2);
+  tracker_full_of_poison(2);
 endtask

@@ -13,6 +13,7 @@ module issue_select
   input  logic                    test_mode,
 
   input  logic                    issue_allow,
+  input  logic                    special_allow,
   input  logic                    init_busy,
   input  logic [1:0]              bank_busy,
 
@@ -54,9 +55,11 @@ module issue_select
   logic       iss_clk;
   op_t        issue_op;
 
+  // Special operations take no tracker entry, so they issue on their own
+  // permission; a poison update must never wait for the entry it frees.
   assign can_issue = issue_allow & ~init_busy & (inject_hold_q == 3'd0);
   assign sp_bank = ^sp_set;
-  assign sp_ready = can_issue & ~bank_busy[sp_bank];
+  assign sp_ready = special_allow & ~init_busy & (inject_hold_q == 3'd0) & ~bank_busy[sp_bank];
   assign sp_take = sp_valid & sp_ready;
   assign mb_take = can_issue & ~sp_take & pick_valid;
   assign issue_valid = sp_take | mb_take;

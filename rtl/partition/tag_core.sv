@@ -35,6 +35,7 @@ module tag_core
   output logic                    sp_ready,
 
   input  logic                    issue_allow,
+  input  logic                    special_allow,
   input  logic [NUM_WAYS-1:0]     q_busy_ways,
   output logic [SET_BITS-1:0]     q_set,
   input  logic                    rec_clear_valid,
@@ -156,6 +157,7 @@ module tag_core
     .rst_n             (rst_n),
     .test_mode         (test_mode),
     .issue_allow       (issue_allow),
+    .special_allow     (special_allow),
     .init_busy         (init_busy),
     .bank_busy         (bank_busy),
     .pick_valid        (pick_valid),

@@ -193,6 +193,7 @@ module tag_partition
   logic [31:0]             sp_flip;
   logic                    sp_ready;
   logic                    issue_allow;
+  logic                    special_allow;
   logic [NUM_WAYS-1:0]     q_busy_ways;
   logic [SET_BITS-1:0]     q_set;
   logic                    rec_clear_valid;
@@ -386,6 +387,7 @@ module tag_partition
     .sp_flip           (sp_flip),
     .sp_ready          (sp_ready),
     .issue_allow       (issue_allow),
+    .special_allow     (special_allow),
     .q_busy_ways       (q_busy_ways),
     .q_set             (q_set),
     .rec_clear_valid   (rec_clear_valid),
@@ -456,6 +458,12 @@ module tag_partition
                        (5'(rsp1_free_slots) > 5'(pipe_count) + 5'(completion_stage_valid)) &&
                        (7'(trk_free_entries) > 7'(pipe_count)) &&
                        (5'(wb_free_entries) > 5'(pipe_count));
+
+  // Special operations allocate no tracker entry. A poison update frees one,
+  // so with every entry waiting on a poisoned completion it must still issue.
+  assign special_allow = (5'(pch0_free_slots) > 5'(pipe_count)) &&
+                         (5'(pch1_free_slots) > 5'(pipe_count)) &&
+                         (5'(wb_free_entries) > 5'(pipe_count));
 
   // A completion may take a response slot only if one is left for an issue
   // in this cycle.

@@ -115,6 +115,7 @@ module tb_tag_core;
     .sp_flip           (sp_flip),
     .sp_ready          (sp_ready),
     .issue_allow       (issue_allow),
+    .special_allow     (issue_allow),
     .q_busy_ways       (q_busy_ways),
     .q_set             (q_set),
     .rec_clear_valid   (rec_clear_valid),

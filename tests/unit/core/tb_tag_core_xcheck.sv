@@ -63,6 +63,7 @@ module tb_tag_core_xcheck;
     .sp_flip           (32'd0),
     .sp_ready          (sp_ready),
     .issue_allow       (1'b1),
+    .special_allow     (1'b1),
     .q_busy_ways       (q_busy_ways),
     .q_set             (q_set),
     .rec_clear_valid   (1'b0),

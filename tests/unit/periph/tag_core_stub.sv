@@ -25,6 +25,7 @@ module tag_core
   input  logic [31:0]             sp_flip,
   output logic                    sp_ready,
   input  logic                    issue_allow,
+  input  logic                    special_allow,
   input  logic [NUM_WAYS-1:0]     q_busy_ways,
   output logic [SET_BITS-1:0]     q_set,
   input  logic                    rec_clear_valid,
@@ -121,7 +122,7 @@ module tag_core
   logic [3:0]  busy_ways_seen;
 
   assign init_busy = (init_count_q != 0);
-  assign sp_ready = issue_allow & ~init_busy;
+  assign sp_ready = special_allow & ~init_busy;
   assign take_special = sp_valid & sp_ready;
   assign take_request = issue_allow & ~init_busy & ~take_special & (merge_queue.size() != 0);
 
