@@ -31,13 +31,25 @@ partition's operation is written. Two runs were added (``buckets`` and
      - After
    * - ``hbm_tag_ctrl``, all / control
      - 21 of 30 / 11 of 20
-     - 26 of 30 / 16 of 20
+     - 27 of 30 / 16 of 20 (8e576d1)
    * - ``tag_partition``, all / control
      - 25 of 30 / 15 of 20
-     - 29 of 30 / 19 of 20
+     - 29 of 30 / 18 of 20 (8e576d1)
 
-The remaining partition survivors are the latch of one dirty-array clock gate
+On a8f9bb2 the remaining partition survivors were the latch of one dirty-array clock gate
 (set 384) stuck open, which lets that set's dirty bits take every other set's
 write, and the capture enable of the firmware operation's fields. Both want
 better tests: dirty lines in many sets evicted after writes elsewhere, and a
 firmware operation whose fields change while it waits.
+
+Deadlock found by the mutant tests
+----------------------------------
+
+One of the new ``updates`` steps sends 64 reads of lines that DDR5 holds
+poisoned to one partition, so that every completion tracker entry waits on a
+completion with new poison. Five were answered and the other 59 never were:
+issue select required a free tracker entry for every operation, so the
+poison updates that free the entries could not issue, their queue filled, and
+the completion input stopped returning credits. Special operations now issue
+on a permission without the tracker term (commit 8e576d1), and the step
+passes. With 63 outstanding reads the old design had passed.

@@ -36,7 +36,7 @@ sign-off figure; SRAM arcs come from typical-only views and are estimates.
 | M6 left to the top | one third of the tracks | 33.9% in 26 stripes | `scripts/check_floorplan.py` |
 | SLVT share | at most 35% of cells | 4.4% (partition), 4.3% (top) | `runs/placement.rst` |
 | Static IR | 3% per rail at 1.25 times the all-miss power | not measured yet (shares 0.5% partition, 1.9% top) | `signoff/pending` |
-| Mutants | 85% of 30, 70% of 20 in control | partition 29/30 and 19/20; top 26/30 and 16/20 | `runs/mutants.rst` |
+| Mutants | 85% of 30, 70% of 20 in control | partition 29/30 and 18/20; top 27/30 and 16/20 (commit 8e576d1) | `runs/mutants.rst` |
 | Coverage | 90% of lines and branches | 98.3% of lines, 95.3% of branches (before the last two runs were added) | `signoff run --only coverage` |
 
 The whole block comes to about 198,000 placed cells (four partitions and the
