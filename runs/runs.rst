@@ -61,6 +61,10 @@ views, so slack near the macros is an estimate.
      - not run
      - 26,296 synthesized, 26,976 placed
 
+The clean-checkout CI run of 01c795b, after the deadlock fix in 8e576d1, placed
+the partition at -3.0 ps worst slack (within the 50 ps goal); the top was not
+placed on that commit.
+
 Records:
 
 * ``bench-integration.rst``: the first bench run on the whole RTL, and the

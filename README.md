@@ -24,7 +24,7 @@ sign-off figure; SRAM arcs come from typical-only views and are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.0 ns at SS, 0.63 V, 100 C | placement WNS +0.3 ps (partition), +0.6 ps (top), TNS 0 | `runs/placement.rst` |
+| Core clock | 1.0 ns at SS, 0.63 V, 100 C | placement WNS +0.3 ps (partition), +0.6 ps (top), TNS 0; the partition at 01c795b (after the deadlock fix) gave -3.0 ps | `runs/placement.rst` |
 | Uncertainty | 30 ps setup, 10 ps hold | set in every mode; hold not analysed before the clock tree | `constraints/` |
 | Unloaded latency | at most 11 cycles | exactly 10, asserted for every op, port, partition and bank | bench `test=pipeline` |
 | Miss throughput | at least 1.99 requests a cycle | 2.0 | bench `test=workload` |
