@@ -94,6 +94,23 @@ if {$repair && ($setup_before < 0 || $hold_before < 0 || $electrical_before > 0 
     set cells_before [cell_places]
     global_route -start_incremental
 
+    # Each tie cell comes to drive one load. Synthesis gives a level one tie cell for each
+    # constant value, and the top's one TIEHI drove the set and reset pins of 41 flops
+    # spread over 180 um, whose slew sign-off read at 0.45 ns against 0.32 on the routed
+    # top. repair_design leaves such a net as it is; repair_tie_fanout puts a copy of the
+    # tie cell beside each load, and legalization below places the copies.
+    set tie_ports {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^TIE(HI|LO)} $master -> kind]} {
+            dict set tie_ports $master [expr {$kind eq "HI" ? "H" : "L"}]
+        }
+    }
+    dict for {master port} $tie_ports {
+        set lib_cell [lindex [get_lib_cells */$master] 0]
+        repair_tie_fanout -separation 0 [get_name [get_property $lib_cell library]]/$master/$port
+    }
+
     # Repair passes over nets that case analysis holds constant, and the flow mode holds
     # test_mode at 0, so its enable tree to the clock gates (0.355 ns at sign-off) would
     # stay as routed. It is freed for repair_design and held again before timing repair.
