@@ -67,6 +67,10 @@ modes = ["shift"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
+[[timing.offset]]
+name = ["u_core_reset_sync.stage1_q*", "u_core_reset_sync.stage2_q*"]
+reason = "the core reset synchronizer's two flops meet a port only on their asynchronous set and reset, from rst_n, which the SDC bounds by set_max_delay -ignore_clock_latency with no port budget, so their clock arrival enters no port timing; stage2 holds 0 through the release whatever its recovery, since its D is stage1's output, still 0. On the routed top, before its ECO, stage2's clock came 65 ps after the port registers' mean at the slow corner"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
