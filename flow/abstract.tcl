@@ -169,7 +169,8 @@ proc read_view_tables {path} {
 if {[llength [all_clocks]] != 1} {
     write_timing_model -library_name ${design}_$corner -cell_name $design $view
     puts "view $view: [llength [all_clocks]] clocks, checks as write_timing_model gives them"
-    return
+    # The session writes this one view, and a script's top level can't return.
+    exit
 }
 
 # Clock and input arcs at each slew
