@@ -76,9 +76,16 @@ module merge_buffer
 
   assign insert = in_valid ? free_slot : '0;
 
-  // The periphery sends a request only with a credit, one per entry
+  // The periphery sends a request only with a credit, one per entry. The check
+  // starts with the first reset: before the registered reset reaches this unit,
+  // in_valid and the entries hold whatever the flops powered up with.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && in_valid) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n && in_valid) begin
       assert (|free_slot);
     end
   end
