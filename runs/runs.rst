@@ -141,6 +141,26 @@ views, so slack near the macros is an estimate.
      - 0 (global route)
      - 0 after routing
      - 2,874 hold cells at the tree stage, 322,202 um routed
+   * - full run, partition to sign-off (ECO with full reroute, final, GDS)
+     - ECO of 6f7406c; sign-off on c6ee1fe's configuration
+     - ``tag_partition``
+     - GDS and sign-off (SIGNOFF FAIL: slack, ir)
+     - -6.6 (sign-off, 5 of 24,483 endpoints)
+     - -23.6 (sign-off)
+     - -4.4 ps (sign-off, FF, 1 endpoint)
+     - 0 (global route)
+     - 0 after the ECO's reroute; drc and lvs pass
+     - 46,528 synthesized, 53,697 routed, 57.7%; 78 ECO cells
+   * - full run, top to sign-off (ECO on the partition's final views)
+     - ECO of 88e5932; sign-off on c6ee1fe's configuration
+     - ``hbm_tag_ctrl``
+     - GDS and sign-off (SIGNOFF FAIL: electrical, drc, gatesim, levels)
+     - +6.2 (sign-off); -99.7 before the ECO
+     - 0
+     - +5.3 ps (sign-off, FF)
+     - 0 (global route)
+     - 0 after the ECO; drc 348 markers at the partitions' SRAM pins
+     - 26,922 synthesized, 31,536 routed, 73.4% with the partitions; 52 ECO cells
 
 The clean-checkout CI run of 01c795b, after the deadlock fix in 8e576d1, placed
 the partition at -3.0 ps worst slack (within the 50 ps goal); the top was not
@@ -160,6 +180,7 @@ Records:
   hold cells on the first pass's databases, and the partition rebuilt on the
   changed RTL.
 * ``signoff-run.rst``: the whole flow again from an empty build folder, stage
-  wall times, the partition's ECO reroute and the top's ECO on a copy.
+  wall times, the ECOs of both levels, their final stages, both levels' full
+  sign-off runs and the project's own checks.
 * ``signoff.csv``: sign-off's figures of the recorded runs (written by
   ``signoff run --record``).

@@ -116,3 +116,177 @@ either level, and the project's own checks on final netlists.
 partition's placement and global route; of 1016078, passed in 29.8 minutes
 beside the partition's second ECO run at 14 threads. The commit after 1016078
 changes only this record.
+
+The ECOs, final stages and sign-off, on the same build folder
+--------------------------------------------------------------
+
+The build folder survived into the next session, so the run went on from the
+routed databases of both levels. ``make signoff RECORD=1 PARTITION_THREADS=14``
+was started at 16:53 on commit 6f7406c (the ECO of 22cf9c6) and went straight
+to the partition's ECO.
+
+Preview runs on the routed top. Before the top's ECO, ``signoff run --only``
+(each with its own ``--out``) read a copy of the top's routed database in place
+of its final one, against the partition's early views, in a scratch checkout:
+
+* ``structure`` and ``crossings`` passed; the pending rows of both were the
+  only failures.
+* ``electrical`` failed on slew: 23 to 38 pins over 0.32 ns, worst 0.45 ns at
+  FF on the AHB reset synchronizer's set pin. All of them are the set and
+  reset pins that one TIEHI cell drives: synthesis maps each constant to one
+  tie cell a level (``hilomap -singleton``), and at the top that cell drives
+  41 pins from x = 24 um to 202 um. ``repair_design`` leaves such a net alone.
+  The ECO now gives every tie load its own copy of the tie cell
+  (``repair_tie_fanout``, commit 88e5932); on the routed top the 45 copies
+  legalized within 1.4 um, and on the routed partition the 134 copies (128 of
+  them on the write-mask pins of two register files) within 4.5 um.
+* ``clocks`` failed on port skew alone, in func and bist at SS: the core reset
+  synchronizer's second flop is clocked 65 ps after the mean of the 233 port
+  registers (limit 50 ps). Its only port path is the asynchronous reset from
+  ``rst_n``, which the SDC bounds with ``set_max_delay -ignore_clock_latency``
+  and no port budget, so the top's sign-off configuration lists the
+  synchronizer's two flops under ``[[timing.offset]]`` with that reason
+  (commit 66a86a7). Clock-pin slew passed.
+* The top's power sources were regenerated from the current grid's M9 straps
+  (commit 6da23f3); ``make flow-sources`` later wrote the same file from the
+  final DEF.
+
+Because ``flow/eco.tcl`` changed while the partition's ECO was running with the
+earlier script, the orchestrating ``make signoff`` was stopped (its partition
+sub-make left running) and the rest of its steps ran in the same order from a
+script, with ``make -o`` holding the partition's ECO stamp and database, so
+that the partition's ECO was not run a second time. The partition's databases
+of this run therefore come from the ECO of 22cf9c6, without the tie-cell
+copies, and the top's from the ECO of 88e5932. A clean rebuild of the
+partition runs its ECO again with the copies.
+
+The partition's ECO, at 14 threads, 16:53 to 19:09: extracted, the routed
+partition read -40.6 ps setup and -53.8 ps hold again, the repair gave the same
+78 added and 42 resized cells, and the first detailed routing stopped after
+2.6 minutes of its first pass on the same pin without access point
+(``u_core.u_dirty.dirty[1147]/SE``). The full reroute of 52,839 nets took the
+same 20 passes to 0 violations and 532,710 um as in the session before. After
+it, the stage's own extraction read -6.6 ps setup, -4.4 ps hold, no slew or
+capacitance violation and 3 clock nets over 55 ps: the repair had been sized on
+the old wires, and every wire moved. A reproduction of the repair and
+legalization on a copy (1 thread, scratch folder) found no added, resized or
+moved cell within 3 um across and four rows up or down of the failing flop, so the lost access
+point is not an ECO cell's neighbourhood.
+
+Partition final stage 1.0 min, GDS 3.0 min, timing views (three corners side by
+side, one a session) 3.2 min.
+
+The top's ECO, at 10 threads, 19:19 to 20:00, on the partition's final views:
+extracted, the routed top read -99.7 ps setup (into ``u_partition3``'s
+completion tag inputs; -15.8 ps on the early views), -0.3 ps hold, 40 slew or
+capacitance violations and one clock net over 55 ps (the single-load net into
+``u_partition0/clk``). The tie copies took 45 cells; ``repair_timing`` swapped
+the threshold voltage of 102 cells (worst slack +5.4 ps as it saw it) and hold
+repair added 3 buffers: 52 cells added, 2 removed, 102 resized, 265 nets
+rerouted. Incremental detailed routing found every access point and ended with
+0 violations after its first pass, 322,009 um; of its 31.8 minutes, the pass
+itself took 14 seconds and the rest went to pin access and start-up. After it:
++5.1 ps setup, +5.0 ps hold, 4 slew or capacitance violations and the same
+clock net. Final stage 0.9 min, GDS 1.5 min.
+
+The partition's sign-off (``make signoff-partition RECORD=1 JOBS=5``, beside the
+top's ECO), 19:19 to 20:07, verdict SIGNOFF FAIL: 24 checks passed, among them
+drc, lvs, equiv, rtl, gatesim, bench, coverage, mutants, crossings, structure,
+routing, power, corners and sdc. ``clocks`` and ``electrical`` failed only on
+their pending rows, now removed: nothing else failed under them. Open:
+
+* ``slack``: setup -6.6 ps at SS on 5 of 24,483 endpoints in func and bist
+  (``answer_index[5]`` into the completion update queue), hold -4.4 ps at FF
+  on 1 endpoint in every mode (``u_core.u_dirty.write_set[4]`` into
+  ``u_tracker.entry[145]``); the flow's extraction had read the same figures
+  to 0.1 ps.
+* ``ir``: 0.57% on VDD and 0.82% on VSS against 0.5%, with ideal supplies on
+  the 28 M6 pin shapes of each rail, worst at ``wire9101`` (108.6 um, 93.2 um)
+  and at ``u_core.u_verdict.vd_rsp_valid_q`` (113.6 um, 93.4 um).
+
+Power 43.0 mW at the workload; figures in ``runs/signoff.csv``.
+
+The top's sign-off (``make signoff-top RECORD=1 JOBS=7``, after
+``make flow-sources``), 20:05 to 21:25, verdict SIGNOFF FAIL: 20 checks passed.
+``slack``, ``clocks``, ``ir``, ``structure`` and ``crossings`` failed only on
+their pending rows, now removed: setup +6.2 ps at SS and hold +5.3 ps at FF in
+every mode, clock-pin slew 36.8 ps, port skew 28.8 ps with the two listed
+synchronizer flops set apart, static drop 1.42% against 1.9% from the bumps'
+390 feed points a rail. Power 196.9 mW with the partitions at the workload
+(estimate: the SRAMs' power is the specification's figure); mutants 29 of 30
+and 20 of 20 (bit 21 of a statistics counter survives, as before). Failed or
+open:
+
+* ``electrical``: slew over 0.32 ns at SS on 4 pins, worst 0.351 ns at
+  ``place4992/A`` and 0.343 ns at ``wire10251/Y``; the ECO's stage had read the
+  same 4 violations after its reroute, and it repairs once, before routing.
+* ``drc``: 62 markers of M4.S.2 and 286 of M4.W.3, around (552 um, 136 to
+  145 um), in the 273 of 1,365 windows that the deck sampled. That place is
+  the pin edge of ``u_core.u_bank0.u_macro`` inside ``u_partition3`` (local
+  x = 64.5 um, the macro's mirrored pin side). The fake SRAMs have no layout,
+  and the partition's GDS held their cells empty; sign-off takes a black box
+  as its LEF pins at the level that instantiates it, so the partition's own
+  deck passed, but at the top the SRAMs lie inside the partition's GDS and
+  the partition's M4 wires end on nothing. ``flow/gds.py`` now keeps each fake
+  SRAM's LEF pins in its cell, on the pin layer and on the metal (KLayout's
+  LEF geometry for every macro, ``macro_resolution_mode`` 1); re-streamed from
+  the same DEFs, only the two fake cells of the partition's GDS changed.
+* ``gatesim``: all 24 runs failed from all ones, on the merge buffer's
+  assertion (``rtl/partition/merge_buffer.sv``) in the partition's RTL, which
+  stands for the partition in the top's simulation. With the partition's reset
+  registered at its pin and distributed by region, the flops start at 1 from
+  all ones, so the buffer sees a request and no free entry before the reset
+  reaches it. The assertion now starts with the first reset it sees; the RTL
+  has no other assertion. A gatesim-only run of the top on that RTL passed 24
+  of 24, and the partition's design, bench and gatesim checks passed on it too.
+  The partition's first pass had taken ``rst_n`` straight from its pin, which
+  is why this did not show before.
+* ``levels``: the partition's own run did not pass.
+
+The project's own checks (``make own-checks``) on the final netlists and
+databases:
+
+* ``scripts/four_state_reset.py``: PASS, 31 control outputs known in 43,242
+  samples after reset.
+* ``scripts/ir_check.py`` at 1.25 times the workload's power (53.8 mW a
+  partition, 246.2 mW in all): VDD 0.720% in the partition, 1.750% from the
+  bumps to its pins, 2.472% in all; VSS 1.030%, 1.610%, 2.622%. It fails on the
+  partition's 0.625% share on both rails; the top's share and the sums are
+  within 2.375% and 3%.
+* ``scripts/bist_netlist.py``: PASS, the four BIST runs on the final
+  netlists as expected (clean, single fault, fail limit, every macro).
+* ``scripts/scan_shift.py``: PASS, the partition's four chains of 2,994 to
+  2,995 flops and the top's chains, a 64-bit signature through every chain.
+* ``scripts/check_floorplan.py --routed``: PASS at both levels. The partition
+  is at 57.7% of its core (plan 50% to 58%; the first pass's 61.0% is gone),
+  SLVT 6.1% of its cells, 36.5% of the M6 tracks free of its wires and straps;
+  the top at 5.1% SLVT and 33.9% of each partition's M6 tracks free.
+  ``scripts/check_scan.py``: PASS at both levels.
+* ``scripts/flat_timing.py``: FAIL. Setup -38.6 ps at the slow corner in func
+  and bist, from the top's port ``pch2_cpl_mask[1]`` into ``u_partition1``'s
+  port register ``pch0_cpl_mask_q[1]``, where the top's own sign-off, on the
+  partition's views, read +6.2 ps; hold -4.4 ps at the fast corner, the
+  partition's own miss. The boundary view and flat timing disagree by some
+  45 ps on this input path, which the second pass had brought to agreement on
+  its databases; not yet looked into on these.
+
+``make own-checks`` was stopped once after the three checks above it had ended:
+``flow/abstract.tcl`` had been edited meanwhile (the top's view fix below),
+and make began to rebuild the partition's early views on that account, which
+could have rebuilt the top from its synthesis. The early views it wrote were
+byte-identical to the ones before, the floorplan and scan checks were then run
+by hand, and ``scripts/bist_netlist.py`` and ``scripts/scan_shift.py`` ran to
+their end outside make.
+
+``make handoff`` first stopped on the top's timing views: with three clocks,
+``flow/abstract.tcl`` wrote the view and then called ``return`` at the
+script's top level, which OpenROAD refuses. It exits there now (commit
+47bc6fd); run again with ``make -o`` holding the partition's ECO, it wrote the
+hand-off views of both levels to ``build/handoff``, and the partition's views
+came out byte-identical.
+
+Re-checks of the fixes, each with its own ``--out`` in a scratch checkout,
+reading the same databases:
+
+* gatesim of the top on the merge buffer's new assertion: 24 of 24 passed;
+  the partition's design, bench and gatesim: all passed.

@@ -18,54 +18,64 @@ maps of both levels at 1.25 times the workload's power in
 
 The design is **not signed off**. Both levels were taken to GDS with scan,
 clock trees, routing and sign-off runs in every mode in a first full pass
-(`runs/first-pass.rst`), and both failed sign-off: the partition by 2.1 ps of
-setup, 0.3 ps of hold, clock slew on 31 pins, 30 slow enable pins and its share
-of the static drop; the top by 62.2 ps of setup, clock and data slew, 4.5% of
-static drop against its 1.9% share, six unread AHB inputs and 851 crossings not
-described to sign-off. A second pass (`runs/second-pass.rst`) went after each
-class of miss at its cause: a power grid derived from the bumps, scan chains
-re-stitched in clock-tree order (hold cells at the partition's tree stage from
-9,610 to 2,493), timing views that agree with flat timing, register stages
-under each partition for the buses from the top's west end, a pipelined reset,
-a synchronized TAP reset, word-only AHB transfers and port registers placed at
-the partition's edge. The RTL changes after freeze are listed in the
-specification. The changed design has been routed at both levels in a run
-from an empty build folder (`runs/signoff-run.rst`): the partition with no
-violation at -40.6 ps setup and -53.8 ps hold as extracted before its ECO, the
-top on the partition's early views at -15.8 ps and -0.3 ps. Neither level has
-been through its ECO, final stage and sign-off on the changed design, so the
-figures below are still the first pass's, and every miss stands in
+(`runs/first-pass.rst`), and a second pass (`runs/second-pass.rst`) went after
+each class of miss at its cause: a power grid derived from the bumps, scan
+chains re-stitched in clock-tree order, timing views that agree with flat
+timing, register stages under each partition for the buses from the top's west
+end, a pipelined reset, a synchronized TAP reset, word-only AHB transfers and
+port registers placed at the partition's edge. The RTL changes after freeze are
+listed in the specification. The changed design then ran from an empty build
+folder through routing, the ECO, the final stage and a full `signoff run` at
+both levels (`runs/signoff-run.rst`, on the databases of commit 6f7406c's
+partition ECO and 88e5932's top ECO). What that run left open:
+
+* the partition: setup -6.6 ps on 5 endpoints and hold -4.4 ps on 1 (its ECO
+  had to reroute every net, which moved the wires its repair was sized on), and
+  static drop of 0.57% (VDD) and 0.82% (VSS) against its 0.5% share;
+* the top: slew over the limit on 4 pins (worst 0.351 ns against 0.32), a DRC
+  deck's M4 spacing and width rules at the partitions' SRAM pins (348
+  markers), and the gate-level simulation from all ones, where the
+  partition's RTL asserted before its registered reset had arrived; it fails
+  `levels` too while the partition does not pass.
+
+Everything else passed at both levels, among it slack, clocks, crossings,
+structure and the top's static drop (1.42% against 1.9%). The assertion now
+waits for the first reset (a gatesim-only run passed 24 of 24), and the GDS now
+draws each SRAM's LEF pins (a DRC-only run of the top on it is in the record);
+neither has been through a full run. Every open item stands in
 `signoff/pending` with its figure.
 
 ## Targets and results
 
-Figures come from the first full pass, whose stages ran on the flow as it was
-mended between commits 9f1ed98 and e98c25c (`runs/first-pass.rst`; sign-off's
-figures in `runs/signoff.csv`). Timing is sign-off's, on the
-routed and extracted layout, at SS 0.63 V 100 C for setup and FF for hold;
-SRAM arcs come from typical-only views and are estimates, and so are the
-SRAM shares of power and drop.
+Figures come from the full run of `runs/signoff-run.rst` (partition ECO of
+commit 6f7406c, top ECO of 88e5932, sign-off on commit c6ee1fe's
+configuration; sign-off's figures in `runs/signoff.csv`) unless a row names the
+first pass (`runs/first-pass.rst`). Timing is sign-off's, on the routed and
+extracted layout, at SS 0.63 V 100 C for setup and FF for hold; SRAM arcs come
+from typical-only views and are estimates, and so are the SRAM shares of power
+and drop.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.0 ns at SS, 0.63 V, 100 C | partition -2.1 ps on 2 endpoints; top -62.2 ps on 20 endpoints (no ECO repair on the top) | `signoff run`, `runs/first-pass.rst` |
-| Hold | 10 ps uncertainty at FF | partition -0.3 ps on 1 endpoint; top met in every mode | `signoff run` |
+| Core clock | 1.0 ns at SS, 0.63 V, 100 C | partition -6.6 ps on 5 of 24,483 endpoints; top +6.2 ps in every mode | `signoff run` (slack) |
+| Hold | 10 ps uncertainty at FF | partition -4.4 ps on 1 endpoint; top +5.3 ps in every mode | `signoff run` (slack) |
 | Unloaded latency | at most 11 cycles | exactly 10, asserted for every op, port, partition and bank | bench `test=pipeline` |
 | Miss throughput | at least 1.99 requests a cycle | 2.0 | bench `test=workload` |
 | Hit throughput | at least 0.99 lookups a cycle | 1.0 (also at merge-buffer depths 16 and 32) | bench `test=hit`, `scripts/throughput_depths.py` |
-| Partition size | about 24,000 cells (estimate), ceiling 48,000 | 43,668 synthesized with scan, 58,577 routed (10,379 of them hold cells) | `signoff run` (size), `runs/first-pass.rst` |
-| Top's own size | about 14,000 cells (estimate), ceiling 28,000 | 31,243 routed, besides the four partitions | `signoff run` (size) |
-| Partition outline | near square, 52% utilization | 146.88 um core (149.04 um die), 52.5% placed, 61.0% routed | `scripts/check_floorplan.py` |
+| Partition size | about 24,000 cells (estimate), ceiling 48,000 | 46,528 synthesized with scan, 53,697 placed and routed | `signoff run` (size, placement) |
+| Top's own size | about 14,000 cells (estimate), ceiling 28,000 | 26,922 synthesized, 31,536 placed and routed, besides the four partitions | `signoff run` (size, placement) |
+| Partition outline | near square, 52% utilization | 146.88 um core (149.04 um die), 57.7% routed | `signoff run` (placement) |
 | Top outline | about 3:1, channels at most 12 um | 642.168 x 204.660 um (3.1:1), channels 11.664 um | `scripts/check_floorplan.py` |
-| M6 left to the top | one third of the tracks | 35.6% of the tracks in 27 stripes; 35.2% free of partition wires after routing | `scripts/check_floorplan.py --routed` |
-| SLVT share | at most 35% of cells | 4.4% (partition), 5.1% (top) | `scripts/check_floorplan.py` |
-| Static IR | 3% per rail at 1.25 times the all-miss power | partition 0.93% / 0.95% (VDD/VSS) at the workload's power against its 0.5% share; top 4.50% / 4.14% at the workload's power against its 1.9% share; the project's own check at 1.25 times the power gives 1.17% in the partition and 3.43% from the bumps to its pins, 4.60% in all against 3% (VDD) | `signoff run` (ir), `scripts/ir_check.py` |
-| Power | (no limit) | partition 47.2 mW, top 215.1 mW with its partitions, on the workload (estimates: the SRAMs' power is the specification's figure) | `signoff run` (power) |
-| Mutants | 85% of 30, 70% of 20 in control | partition 30/30 and 19/20; top 29/30 and 19/20 | `signoff run` (mutants) |
-| Coverage | 90% of lines and branches | partition 100% of lines, 99.7% of branches; top 99.9% of lines, 99.7% of branches (reasoned exclusions listed by sign-off) | `signoff run` (coverage) |
+| M6 left to the top | one third of the tracks | 35.6% of the tracks in 27 stripes; 36.5% free of partition wires after routing | `scripts/check_floorplan.py --routed` |
+| SLVT share | at most 35% of cells | 6.1% (partition), 5.1% (top) | `scripts/check_floorplan.py --routed` |
+| Static IR | 3% per rail at 1.25 times the all-miss power | at the workload's power, partition 0.57% / 0.82% (VDD/VSS) against its 0.5% share, top 1.42% against its 1.9%; the project's own check at 1.25 times the power gives 0.72% / 1.03% in the partition (share 0.625%), 1.75% / 1.61% from the bumps to its pins (2.375%) and 2.47% / 2.62% in all (3%) | `signoff run` (ir), `scripts/ir_check.py` |
+| Power | (no limit) | partition 43.0 mW, top 196.9 mW with its partitions, on the workload (estimates: the SRAMs' power is the specification's figure) | `signoff run` (power) |
+| Mutants | 85% of 30, 70% of 20 in control | partition 30/30 and 20/20; top 29/30 and 20/20 | `signoff run` (mutants) |
+| Coverage | 90% of lines and branches | partition 100% of lines, 99.7% of branches; top 99.7% of lines, 99.5% of branches (reasoned exclusions listed by sign-off) | `signoff run` (coverage) |
 
-The whole block comes to 265,551 routed cells (four partitions of 58,577 and
-the top's own 31,243, taps, fill and decaps aside), against the 110,000 of the requirements. The specification's
+The whole block comes to 246,324 placed cells (four partitions of 53,697 and
+the top's own 31,536, as sign-off's placement check counts them), against the
+110,000 of the requirements. The specification's
 Sizes section gives the counts at each merge-buffer depth and what the estimate
 left out.
 
