@@ -227,10 +227,9 @@ open:
   and the partition's GDS held their cells empty; sign-off takes a black box
   as its LEF pins at the level that instantiates it, so the partition's own
   deck passed, but at the top the SRAMs lie inside the partition's GDS and
-  the partition's M4 wires end on nothing. ``flow/gds.py`` now keeps each fake
-  SRAM's LEF pins in its cell, on the pin layer and on the metal (KLayout's
-  LEF geometry for every macro, ``macro_resolution_mode`` 1); re-streamed from
-  the same DEFs, only the two fake cells of the partition's GDS changed.
+  the partition's M4 wires end on nothing. A change to ``flow/gds.py`` that
+  kept each fake SRAM's LEF pins in its cell, on the pin layer and on the
+  metal (commit 5738ba6), was reverted (63f7a76): see the re-checks below.
 * ``gatesim``: all 24 runs failed from all ones, on the merge buffer's
   assertion (``rtl/partition/merge_buffer.sv``) in the partition's RTL, which
   stands for the partition in the top's simulation. With the partition's reset
@@ -290,3 +289,32 @@ reading the same databases:
 
 * gatesim of the top on the merge buffer's new assertion: 24 of 24 passed;
   the partition's design, bench and gatesim: all passed.
+* DRC of the partition's GDS re-streamed with every LEF pin of the SRAMs drawn
+  on metal (``--only drc``, 45 of 225 windows): FAIL, 34 markers of M4.S.2 at
+  the pin edge of ``u_core.u_quarantine_table.u_macro`` (111.3 um, 57.9 um),
+  where the deck had passed on the empty cells. The pins drawn include the
+  SRAMs' power pins, which sign-off's own treatment of a black box may leave
+  out; the change was reverted, and drawing the signal pins alone is the next
+  thing to try. The matching DRC run of the top was stopped unfinished.
+* ``scripts/handoff_readback.py`` on ``build/handoff``: every LEF, Liberty,
+  SPEF and SDC read back; it fails, as before, on the GDS of both levels,
+  which hold the 18 SRAM cells empty.
+
+What the next full run needs, from this one:
+
+* The partition's ECO routed incrementally only until a pin lost its access
+  point; the full reroute that followed then moved every wire the repair was
+  sized on. A standalone ``pin_access`` on the routed partition (4 threads,
+  scratch) gave every pin, the failing one included, a preferred access point,
+  so the loss happens inside detailed routing, not in pin access on the routed
+  wires. The ECO wants a second repair round on the rerouted database (or
+  whenever extraction after routing still reads misses), which would also
+  take the top's 4 slew pins.
+* The top's incremental routing took 32 minutes at 10 threads, of which the
+  routing pass itself was 14 seconds.
+* The partition's drop share (0.57% / 0.82% against 0.5%) and the boundary
+  path where flat timing reads 45 ps worse than the top's view.
+* The merge buffer's assertion fix changes the partition's synthesized netlist
+  (46,406 cells against 46,532 in this run, same 11,977 flops), so the next
+  run's figures will not repeat this run's.
+* The tie-cell copies of the ECO (88e5932) have not run at the partition.

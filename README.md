@@ -40,9 +40,10 @@ partition ECO and 88e5932's top ECO). What that run left open:
 
 Everything else passed at both levels, among it slack, clocks, crossings,
 structure and the top's static drop (1.42% against 1.9%). The assertion now
-waits for the first reset (a gatesim-only run passed 24 of 24), and the GDS now
-draws each SRAM's LEF pins (a DRC-only run of the top on it is in the record);
-neither has been through a full run. Every open item stands in
+waits for the first reset (a gatesim-only run passed 24 of 24, not yet in a
+full run). Drawing the SRAMs' LEF pins into the GDS broke the partition's own
+DRC deck at a register file's pin edge and was reverted; the top's DRC markers
+at those pins stay open. Every open item stands in
 `signoff/pending` with its figure.
 
 ## Targets and results
