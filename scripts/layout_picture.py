@@ -1,4 +1,4 @@
-"""Render a placed or routed DEF as a PNG with KLayout (klayout -zz -r scripts/layout_picture.py -rd def=... -rd out=...)."""
+"""Render a placed or routed DEF as a PNG with KLayout (klayout -zz -r scripts/layout_picture.py -rd def_path=... -rd out=...)."""
 import glob
 import os
 

@@ -14,7 +14,9 @@ macros.
 
 The routed top is in `doc/images/hbm_tag_ctrl_final.png`, and the static drop
 maps of both levels at 1.25 times the workload's power in
-`doc/images/ir_125_*.png`.
+`doc/images/ir_125_*.png`, all drawn from the full run's final databases
+(`runs/signoff-run.rst`) by `scripts/layout_picture.py` and
+`scripts/ir_check.py`.
 
 The design is **not signed off**. Both levels were taken to GDS with scan,
 clock trees, routing and sign-off runs in every mode in a first full pass
