@@ -190,7 +190,7 @@ itself took 14 seconds and the rest went to pin access and start-up. After it:
 clock net. Final stage 0.9 min, GDS 1.5 min.
 
 The partition's sign-off (``make signoff-partition RECORD=1 JOBS=5``, beside the
-top's ECO), 19:19 to 20:07, verdict SIGNOFF FAIL: 24 checks passed, among them
+top's ECO), 19:19 to 20:03, verdict SIGNOFF FAIL: 24 checks passed, among them
 drc, lvs, equiv, rtl, gatesim, bench, coverage, mutants, crossings, structure,
 routing, power, corners and sdc. ``clocks`` and ``electrical`` failed only on
 their pending rows, now removed: nothing else failed under them. Open:
@@ -207,7 +207,7 @@ their pending rows, now removed: nothing else failed under them. Open:
 Power 43.0 mW at the workload; figures in ``runs/signoff.csv``.
 
 The top's sign-off (``make signoff-top RECORD=1 JOBS=7``, after
-``make flow-sources``), 20:05 to 21:25, verdict SIGNOFF FAIL: 20 checks passed.
+``make flow-sources``), 20:04 to 21:24, verdict SIGNOFF FAIL: 20 checks passed.
 ``slack``, ``clocks``, ``ir``, ``structure`` and ``crossings`` failed only on
 their pending rows, now removed: setup +6.2 ps at SS and hold +5.3 ps at FF in
 every mode, clock-pin slew 36.8 ps, port skew 28.8 ps with the two listed
