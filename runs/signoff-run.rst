@@ -318,3 +318,10 @@ What the next full run needs, from this one:
   (46,406 cells against 46,532 in this run, same 11,977 flops), so the next
   run's figures will not repeat this run's.
 * The tie-cell copies of the ECO (88e5932) have not run at the partition.
+
+``.ci/run`` on a clean clone of 5738ba6 (with the merge buffer's new assertion)
+passed in 18.9 minutes, beside the DRC re-checks. Its partition, synthesized
+from that RTL, placed at -13.2 ps worst slack (TNS -38.8 ps), against +1.6 ps
+for the netlist of this run: the next full run starts from a different
+netlist. The commits after 5738ba6 revert ``flow/gds.py``, which CI does not
+run, and change documents and pictures only.
