@@ -88,7 +88,26 @@ set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}
 if {!$repair} {
     puts "ECO_REPAIR=0: the routed database passes through unrepaired"
 }
-if {$repair && ($setup_before < 0 || $hold_before < 0 || $electrical_before > 0 || [llength $slow_clocks] > 0)} {
+# Routing again moves wires that the repair was sized on, so the repair is repeated on
+# the newly extracted parasitics while anything is still missed. In the full run the
+# partition ended one round at -6.6 ps after its reroute and the top at 4 slew pins.
+set max_rounds 3
+set fill_cells {}
+foreach vt {L R SL} {
+    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${name}_ASAP7_75t_$vt
+    }
+}
+file delete $report_dir/7_eco_changes.rpt
+for {set round 1} {$repair && $round <= $max_rounds} {incr round} {
+    if {$round > 1} {
+        set slow_clocks [slow_clock_nets $clock_slew_bound]
+    }
+    if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && [electrical_violations] == 0
+            && [llength $slow_clocks] == 0} {
+        break
+    }
+    puts "ECO round $round"
     set before [net_signatures]
     remove_fillers
     set cells_before [cell_places]
@@ -123,7 +142,7 @@ if {$repair && ($setup_before < 0 || $hold_before < 0 || $electrical_before > 0 
         lassign [clock_net_loads $net] driver loads registers
         if {[llength $loads] > 1} {
             set groups [split_loads $loads [llength $loads] [expr {15 * [[ord::get_db_block] getDbUnitsPerMicron]}]]
-            incr leaf_buffers [buffer_groups $groups BUFx4_ASAP7_75t_$primary_vt eco_clkleaf $leaf_buffers 1]
+            incr leaf_buffers [buffer_groups $groups BUFx4_ASAP7_75t_$primary_vt eco${round}_clkleaf $leaf_buffers 1]
         }
     }
     puts "clock leaves: [llength $slow_clocks] nets over $clock_slew_bound ps split behind $leaf_buffers buffers"
@@ -153,7 +172,8 @@ if {$repair && ($setup_before < 0 || $hold_before < 0 || $electrical_before > 0 
 
     # Cells the repair added, removed, resized or moved
     set cells_after [cell_places]
-    set changes [open $report_dir/7_eco_changes.rpt w]
+    set changes [open $report_dir/7_eco_changes.rpt a]
+    puts $changes "round $round"
     set counts {added 0 removed 0 resized 0 moved 0}
     dict for {name place} $cells_after {
         if {![dict exists $cells_before $name]} {
@@ -192,6 +212,13 @@ if {$repair && ($setup_before < 0 || $hold_before < 0 || $electrical_before > 0 
     puts [format "ECO repair: %d cells added, %d removed, %d resized, %d moved, %d nets to route again (%s)" \
               [dict get $counts added] [dict get $counts removed] [dict get $counts resized] [dict get $counts moved] \
               $rerouted $report_dir/7_eco_changes.rpt]
+    if {$rerouted == 0} {
+        global_route -end_incremental
+        filler_placement $fill_cells
+        global_connect
+        puts "ECO round $round changed no net; the repair stops here"
+        break
+    }
     global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.rpt
     # A pin beside the repair can lose every access point (DRT-1231) on a net that the
     # repair did not touch, as a scan enable pin of the dirty array did. Taking the
@@ -222,12 +249,6 @@ if {$repair && ($setup_before < 0 || $hold_before < 0 || $electrical_before > 0 
     }
     check_antennas -report_file $report_dir/7_eco_antenna.rpt
 
-    set fill_cells {}
-    foreach vt {L R SL} {
-        foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-            lappend fill_cells ${name}_ASAP7_75t_$vt
-        }
-    }
     filler_placement $fill_cells
     global_connect
     check_placement -verbose
@@ -241,7 +262,7 @@ if {$repair && ($setup_before < 0 || $hold_before < 0 || $electrical_before > 0 
 
     write_db $stage_dir/7_eco.odb
     extract_routed $stage_dir/7_eco.odb $stage_dir/7_eco_routed.spef
-    puts [format "after ECO: worst setup %.1f ps, worst hold %.1f ps, %d slew or capacitance violations, %d clock nets over %.0f ps" \
+    puts [format "after ECO round %d: worst setup %.1f ps, worst hold %.1f ps, %d slew or capacitance violations, %d clock nets over %.0f ps" $round \
               [sta::worst_slack -max] [sta::worst_slack -min] [electrical_violations] \
               [llength [slow_clock_nets $clock_slew_bound]] $clock_slew_bound]
 }

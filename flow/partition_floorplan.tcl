@@ -73,6 +73,29 @@ set ::env(MACRO_ROWS_HALO_X) 2.0
 set ::env(MACRO_ROWS_HALO_Y) 2.0
 source $platform_dir/openRoad/tapcell.tcl
 
+# Table corner pockets
+# The rows level with a table's top and bottom halo stop at its side halo, and the
+# ring's M5 sides end at its M4 corners, short of the last rails there. Those rails
+# are fed from one strap a pitch away, and the static drop peaked in them (0.57% on
+# VDD against 0.5%). The pockets between the side halo and the next strap outward
+# are kept free of cells.
+set strap_pitch 5.4
+foreach table [list $table_west $table_east] {
+    set box [[$block findInst $table] getBBox]
+    set x0 [expr {double([$box xMin]) / $dbu}]
+    set y0 [expr {double([$box yMin]) / $dbu}]
+    set x1 [expr {double([$box xMax]) / $dbu}]
+    set y1 [expr {double([$box yMax]) / $dbu}]
+    foreach {pocket_x0 pocket_x1} [list [expr {$x0 - 2.0 - $strap_pitch}] [expr {$x0 - 2.0}] \
+                                        [expr {$x1 + 2.0}] [expr {$x1 + 2.0 + $strap_pitch}]] {
+        foreach {pocket_y0 pocket_y1} [list [expr {$y0 - 2.0}] $y0 $y1 [expr {$y1 + 2.0}]] {
+            odb::dbBlockage_create $block {*}[lmap value [list $pocket_x0 $pocket_y0 $pocket_x1 $pocket_y1] {
+                expr {round($value * $dbu)}
+            }]
+        }
+    }
+}
+
 # Pins
 source flow/partition_pins.tcl
 
@@ -82,7 +105,6 @@ source flow/partition_pins.tcl
 # script). A stripe of exactly a third (1.8 um) left 32.0% of the tracks whole, since a
 # track at its edge is only partly inside it; 1.9 um leaves a full third. The obstructions keep the partition's router out, and the abstract leaves
 # them free.
-set strap_pitch 5.4
 set stripe_height 1.9
 set stripe_offset 2.599
 set m6 [[ord::get_db_tech] findLayer M6]
