@@ -66,35 +66,65 @@ set table_east_x [snap [expr {$bank_east_x + $bank_width + $table_gap}] $site_wi
 place_macro -macro_name $table_west -location [list $table_west_x $table_y] -orientation MY
 place_macro -macro_name $table_east -location [list $table_east_x $table_y] -orientation R0
 
+# Table corner pockets
+# The rows level with a table's top and bottom halo stop at its side halo, and the
+# ring's M5 sides end at its M4 corners, short of the last rails there. Those rails
+# were fed from one strap a pitch away, and the static drop peaked in them (0.57% on
+# VDD against 0.5%). The rows there are cut over the width of the channel between a
+# table's halo and its bank's, which holds one strap.
+set pockets {}
+foreach table [list $table_west $table_east] {
+    set box [[$block findInst $table] getBBox]
+    set halo [expr {round(2.0 * $dbu)}]
+    set reach [expr {round(($table_gap - 2.0) * $dbu)}]
+    foreach {x0 x1} [list [expr {[$box xMin] - $reach}] [expr {[$box xMin] - $halo}] \
+                          [expr {[$box xMax] + $halo}] [expr {[$box xMax] + $reach}]] {
+        lappend pockets [list $x0 [expr {[$box yMin] - $halo}] $x1 [$box yMin]]
+        lappend pockets [list $x0 [$box yMax] $x1 [expr {[$box yMax] + $halo}]]
+    }
+}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set cuts {}
+    foreach pocket $pockets {
+        lassign $pocket x0 y0 x1 y1
+        if {[$box yMin] < $y1 && [$box yMax] > $y0 && [$box xMin] < $x1 && [$box xMax] > $x0} {
+            lappend cuts [list $x0 $x1]
+        }
+    }
+    if {$cuts eq ""} {
+        continue
+    }
+    set site [$row getSite]
+    set step [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set y [$box yMin]
+    set start [$box xMin]
+    set segments {}
+    foreach cut [lsort -integer -index 0 $cuts] {
+        lassign $cut x0 x1
+        lappend segments $start [expr {$start + ($x0 - $start) / $step * $step}]
+        set start [expr {$start + ($x1 - $start + $step - 1) / $step * $step}]
+    }
+    lappend segments $start [$box xMax]
+    odb::dbRow_destroy $row
+    set part 0
+    foreach {x0 x1} $segments {
+        set sites [expr {($x1 - $x0) / $step}]
+        if {$sites > 0} {
+            odb::dbRow_create $block ${name}_$part $site $x0 $y $orient HORIZONTAL $sites $step
+            incr part
+        }
+    }
+}
+
 # Rows and taps
 # Rows stop 2 um short of every macro, which keeps its pin edge clear for routing.
 set ::env(TAP_CELL_NAME) $tap_cell
 set ::env(MACRO_ROWS_HALO_X) 2.0
 set ::env(MACRO_ROWS_HALO_Y) 2.0
 source $platform_dir/openRoad/tapcell.tcl
-
-# Table corner pockets
-# The rows level with a table's top and bottom halo stop at its side halo, and the
-# ring's M5 sides end at its M4 corners, short of the last rails there. Those rails
-# are fed from one strap a pitch away, and the static drop peaked in them (0.57% on
-# VDD against 0.5%). The pockets between the side halo and the next strap outward
-# are kept free of cells.
-set strap_pitch 5.4
-foreach table [list $table_west $table_east] {
-    set box [[$block findInst $table] getBBox]
-    set x0 [expr {double([$box xMin]) / $dbu}]
-    set y0 [expr {double([$box yMin]) / $dbu}]
-    set x1 [expr {double([$box xMax]) / $dbu}]
-    set y1 [expr {double([$box yMax]) / $dbu}]
-    foreach {pocket_x0 pocket_x1} [list [expr {$x0 - 2.0 - $strap_pitch}] [expr {$x0 - 2.0}] \
-                                        [expr {$x1 + 2.0}] [expr {$x1 + 2.0 + $strap_pitch}]] {
-        foreach {pocket_y0 pocket_y1} [list [expr {$y0 - 2.0}] $y0 $y1 [expr {$y1 + 2.0}]] {
-            odb::dbBlockage_create $block {*}[lmap value [list $pocket_x0 $pocket_y0 $pocket_x1 $pocket_y1] {
-                expr {round($value * $dbu)}
-            }]
-        }
-    }
-}
 
 # Pins
 source flow/partition_pins.tcl
@@ -105,6 +135,7 @@ source flow/partition_pins.tcl
 # script). A stripe of exactly a third (1.8 um) left 32.0% of the tracks whole, since a
 # track at its edge is only partly inside it; 1.9 um leaves a full third. The obstructions keep the partition's router out, and the abstract leaves
 # them free.
+set strap_pitch 5.4
 set stripe_height 1.9
 set stripe_offset 2.599
 set m6 [[ord::get_db_tech] findLayer M6]
