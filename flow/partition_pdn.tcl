@@ -21,7 +21,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeregfile_128x64} \
     -halo {2.0 1.7 2.0 1.7}
 add_pdn_ring -grid sram -layers {M4 M5} -widths 0.12 -spacings 0.072 -core_offsets {2.1 1.6 2.1 1.6}
-add_pdn_stripe -grid sram -layer M5 -width 0.6 -spacing 0.2 -pitch 5.4 -offset 0.5
+# The straps keep off the SRAM's edges. At an offset of 0.5 um the last pair crossed a
+# bank's east edge, and its vias onto the SRAM's M4 supply stripes, which end 48 nm
+# inside the edge, left M4 stubs that the top's deck rejected (M4.W.3, and M4.S.2 at the
+# mirrored bank's pin edge) once the SRAM was no longer a black box there.
+add_pdn_stripe -grid sram -layer M5 -width 0.6 -spacing 0.2 -pitch 5.4 -offset 1.2
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M2 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
