@@ -14,6 +14,7 @@ MODES = ("func", "shift", "bist")
 CORNERS = ("slow", "fast")
 RESULT = re.compile(r"^RESULT (\S+) (\S+) setup_wns (\S+) setup_tns (\S+) hold_wns (\S+) hold_tns (\S+) unannotated (\d+)$", re.M)
 BOUNDARY = re.compile(r"^BOUNDARY (\S+) (\S+) (\S+) (in|out) (setup|hold) (\S+) (\S+) (\S+)$", re.M)
+BALANCE = re.compile(r"^BALANCE (\S+) (\S+) (\S+) (\S+)$", re.M)
 
 
 # Sign-off names its parasitics by the kit's corner
@@ -93,9 +94,7 @@ def compare_views(args, mode, corner, failures):
             difference, (partition, pin, _) = apart[0]
             print(f"largest difference {difference:+.1f} ps at {partition}/{pin}; {beyond} pins beyond {args.view_tolerance:g} ps")
         if check == "hold":
-            print("hold is not judged: flat timing counts the partitions' registers into the mean clock arrival "
-                  "of the top's port budgets, which the top's sign-off leaves out, and only the fast view's "
-                  "clock-to-output arcs are the shortest paths")
+            print("hold is not judged: only the fast view's clock-to-output arcs are the shortest paths")
             continue
         if beyond:
             failures.append(f"{mode}/{corner}: the views misjudge {check} at {beyond} boundary pins, "
@@ -141,6 +140,7 @@ def main():
     failures = []
     results = {}
     boundary = []
+    balance = []
     for mode, corner, status, seconds, log in runs:
         text = log.read_text(errors="replace")
         found = [match for match in RESULT.finditer(text) if match.group(1, 2) == (mode, corner)]
@@ -150,6 +150,7 @@ def main():
             continue
         results[mode, corner] = [match for match in found[0].groups()[2:]] + [seconds]
         boundary += [match.groups() for match in BOUNDARY.finditer(text) if match.group(1, 2) == (mode, corner)]
+        balance += [match.groups() for match in BALANCE.finditer(text) if match.group(1, 2) == (mode, corner)]
 
     def slack(value):
         return float("inf") if value == "INF" else float(value)
@@ -176,6 +177,12 @@ def main():
                if sum(1 for key in worst if key[:2] == (mode, corner)) != 4]
     if missing:
         failures.append(f"no boundary paths reported for {', '.join(missing)}")
+
+    # Reported, not judged: sign-off times every path across the difference
+    print("\nMean clock arrival at each partition's registers against the top's (ps)")
+    print(f"{'mode':6} {'corner':6} {'partition':13} {'apart':>8}")
+    for mode, corner, partition, apart in balance:
+        print(f"{mode:6} {corner:6} {partition:13} {float(apart):8.1f}")
 
     for mode, corner, status, seconds, log in view_runs:
         text = log.read_text(errors="replace")

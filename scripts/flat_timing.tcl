@@ -136,8 +136,21 @@ if {!$without_spef} {
 # Constraints of the top, read on the flat design
 # The port budgets count from the mean arrival of the propagated clock (at_mean_arrival),
 # so the tree must be declared built before the SDC is read.
+# The top's sign-off takes that mean over the top's own registers, since there the
+# partitions are views. The clock is held off the partitions while the SDC is read, so
+# that the budgets count from the same register here; otherwise the partitions' registers,
+# eight times as many as the top's, pull the reference to their own mean.
+set partition_clock_pins {}
 if {!$ideal_clocks} {
     set ::clock_tree_built 1
+    foreach partition $partitions {
+        if {$partition_view eq ""} {
+            lappend partition_clock_pins {*}[get_pins -of_objects [get_nets $partition/clk]]
+        } else {
+            lappend partition_clock_pins [get_pins $partition/clk]
+        }
+    }
+    set_disable_timing $partition_clock_pins
 }
 capture messages { read_sdc constraints/hbm_tag_ctrl.sdc }
 puts $messages
@@ -145,6 +158,7 @@ if {[regexp -line {^.*not found.*$} $messages missing]} {
     error "constraints/hbm_tag_ctrl.sdc names an object that the flat design lacks: $missing"
 }
 if {!$ideal_clocks} {
+    unset_disable_timing $partition_clock_pins
     set_propagated_clock [all_clocks]
 }
 set sta_recovery_removal_checks_enabled 1
@@ -262,6 +276,22 @@ foreach partition $partitions {
 close $table
 puts "STEP boundary reported at [expr {[clock seconds] - $started}] s"
 
+# Mean clock arrival at each partition's registers against the top's, for the driver
+# The budgets count from the top's registers. A partition clocked apart from them moves
+# every port path through it by the difference, with the views and flat alike.
+set arrivals {}
+if {$partition_view eq "" && !$ideal_clocks} {
+    foreach pin [all_registers -clock_pins -rise_clock clk -edge_triggered] {
+        set group [lindex [split [get_full_name $pin] /] 0]
+        set mid [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+        dict lappend arrivals [expr {$group in $partitions ? $group : "top"}] $mid
+    }
+}
+set balance {}
+dict for {group values} $arrivals {
+    dict set balance $group [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
 # Results for the driver
 puts [format "RESULT %s %s setup_wns %s setup_tns %s hold_wns %s hold_tns %s unannotated %d" $mode $corner \
     [dict get $figures setup wns] [dict get $figures setup tns] \
@@ -269,6 +299,10 @@ puts [format "RESULT %s %s setup_wns %s setup_tns %s hold_wns %s hold_tns %s una
 foreach row $boundary {
     lassign $row partition direction check slack start end
     puts [format "BOUNDARY %s %s %s %s %s %.1f %s %s" $mode $corner $partition $direction $check $slack $start $end]
+}
+foreach partition [expr {[dict size $balance] ? $partitions : {}}] {
+    set apart [expr {[dict get $balance $partition] - [dict get $balance top]}]
+    puts [format "BALANCE %s %s %s %.1f" $mode $corner $partition $apart]
 }
 
 set failed {}
