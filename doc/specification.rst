@@ -506,12 +506,14 @@ Layers, partition and top:
 Layer             Partition and top
 ================  =========================================================
 M1, M2            rails on every row
-M4 (partition)    a ring round each SRAM, 1.5 um from its north and south
+M4 (partition)    a ring round each SRAM, 1.6 um from its north and south
                   edges, inside the halo
-M5                0.12 um straps, VDD and VSS every 5.4 um; in the partition
-                  also 0.6 um straps over each SRAM every 5.4 um, and the
-                  ring's sides 2.1 um from the SRAM's east and west edges,
-                  over the ends of the rows beside it, joined to their rails
+M5                0.12 um straps, VDD and VSS every 5.4 um, stopping 1.7 um
+                  from an SRAM's north and south edges; in the partition
+                  also 0.6 um straps over each SRAM every 5.4 um (offset
+                  1.2 um, clear of its edges), and the ring's sides 2.1 um
+                  from the SRAM's east and west edges, over the ends of the
+                  rows beside it, joined to their rails
 M6                0.288 um straps on the same pitch; the partition's block
                   pins
 M7 (top)          0.544 um straps, VDD and VSS every 5.4 um, over the whole
@@ -521,7 +523,17 @@ M8, M9 (top)      2 um straps, VDD and VSS every 6.25 um, M9 placed against
 ================  =========================================================
 
 SRAM supply pins are M4 straps, reached from the M5 straps above them in the
-partition and at the top. Vias between M6 and M7 use a cut pitch of 0.34 by
+partition and at the top. No strap over an SRAM may cross its edge: its vias
+would land on the SRAM's M4 stripes, which end 48 nm inside the edge, and leave
+M4 stubs that the top's DRC deck rejects once the SRAM is inside a partition's
+GDS rather than a black box.
+
+The rows level with a table SRAM's north and south halo end at its side halo,
+where the ring's M5 sides can't reach their last rails (those stop at the ring's
+M4 corners). Those rows are cut over the 6 um channel between the table's halo
+and its bank's, so no rail end there is fed from one side only. The core straps
+stop 1.7 um rather than 2 um from an SRAM, because at 2 um they ended 35 nm short
+of the first full row's rail above a table. Vias between M6 and M7 use a cut pitch of 0.34 by
 0.08 um and between M8 and M9 one of 0.114 um, for the kit's spacing rules.
 
 Tracks taken by the grid (tracks whose wire would break the spacing to a
