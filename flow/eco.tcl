@@ -220,13 +220,76 @@ for {set round 1} {$repair && $round <= $max_rounds} {incr round} {
         break
     }
     global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.rpt
-    # A pin beside the repair can lose every access point (DRT-1231) on a net that the
-    # repair did not touch, as a scan enable pin of the dirty array did. Taking the
-    # wires off that pin's cell's nets and routing again did not converge in the
-    # partition: the next attempt stopped on another untouched pin, a tracker flop's D.
-    # The second attempt therefore takes the wires off every signal net and routes the
-    # whole level again on the global routes' guides.
+
+    # Wire ends on gcell lines over their own pins
+    # Detailed routing cuts wires at its workers' edges, which lie on gcell lines. Where
+    # such a cut ends on a pin whose access points all lie in the next worker, the
+    # incremental route attaches the pin to that worker and stops (DRT-1231), as on the
+    # partition's dirty[1147]/SE and a tracker flop's D. Those nets are routed again.
     set block [ord::get_db_block]
+    set grid [$block getGCellGrid]
+    set lines_x {}
+    foreach x [$grid getGridX] {
+        dict set lines_x $x 1
+    }
+    set lines_y {}
+    foreach y [$grid getGridY] {
+        dict set lines_y $y 1
+    }
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set cut_nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set ends {}
+        $paths begin [$net getWire]
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia]} {
+                    continue
+                }
+                set layer [$shape getTechLayer]
+                foreach x [list [$shape xMin] [$shape xMax]] {
+                    if {[dict exists $lines_x $x]} {
+                        lappend ends $layer $x [expr {([$shape yMin] + [$shape yMax]) / 2}]
+                    }
+                }
+                foreach y [list [$shape yMin] [$shape yMax]] {
+                    if {[dict exists $lines_y $y]} {
+                        lappend ends $layer [expr {([$shape xMin] + [$shape xMax]) / 2}] $y
+                    }
+                }
+            }
+        }
+        if {$ends eq ""} {
+            continue
+        }
+        set on_pin 0
+        foreach iterm [$net getITerms] {
+            foreach geometry [$iterm getGeometries] {
+                lassign $geometry pin_layer rect
+                foreach {layer x y} $ends {
+                    if {$layer eq $pin_layer && [$rect xMin] <= $x && $x <= [$rect xMax]
+                            && [$rect yMin] <= $y && $y <= [$rect yMax]} {
+                        set on_pin 1
+                    }
+                }
+            }
+        }
+        if {$on_pin} {
+            odb::dbWire_destroy [$net getWire]
+            lappend cut_nets [$net getName]
+        }
+    }
+    puts "ECO routing: [llength $cut_nets] untouched nets end a wire on a gcell line over their own pin and are routed again: $cut_nets"
+
+    # A pin that still has no access point (DRT-1231) stops the first attempt. The
+    # second takes the wires off every signal net and routes the whole level again on
+    # the global routes' guides.
     for {set attempt 1} {1} {incr attempt} {
         set route_log ""
         # The command goes to tee as a list: a braced command reached detailed_route
