@@ -1,0 +1,142 @@
+Closure run: partition grid, SRAM straps, ECO rounds and boundary timing
+=========================================================================
+
+The full run of ``runs/signoff-run.rst`` left four causes open: the partition's
+drop share, the top's DRC markers at the SRAM edges inside the partitions, the
+ECO's single repair round with its full reroute, and flat timing 45 ps harsher
+than the top's sign-off on boundary inputs. Each was studied on copies of that
+run's final databases (saved under the build cache before the flow overwrote
+them), fixed in the flow, and the partition was then rebuilt from synthesis on
+the current RTL (the merge buffer's assertion now waits for the first reset,
+commit 3f137fe, which changes the synthesized netlist).
+
+Partition drop
+--------------
+
+Sign-off read 0.57% on VDD and 0.82% on VSS against the 0.5% share, both peaks
+just above the east table SRAM. The grid there (read from the final database):
+
+* The first full row above each table has its VSS rail at 93.42 um. The core's
+  M5 straps stop at the SRAM grid's 2 um halo (93.392 um) and, trimmed to their
+  last via, began at 93.464 um, 35 nm above that rail. Over the table's width
+  (13 um) the rail had no strap, and it was fed from the table's ends.
+* The rows level with the halo end at the table's side halo (x = 109.19 um).
+  The ring's M5 side there (x = 108.83 um) ends at the ring's M4 corner, which
+  lies on the last of those rails (VDD at 93.15 um), so pdngen puts no via
+  there; that rail was fed from one strap 5 um away.
+
+Grid study on the full run's final partition (``scripts/pdn_study.tcl``,
+sign-off's method and power, workload power, 3 threads):
+
+=========================================  ===========  ===========
+Grid                                       VDD          VSS
+=========================================  ===========  ===========
+as built (core straps 2.0 um, ring 1.5 um)  0.57%        0.82%
+core straps 1.7 um, ring 1.5 um             0.57%        0.32%
+core straps 1.7 um, ring 1.6 um             0.57%        0.30%
+core straps 2.0 um, ring 1.6 um             0.57%        0.82%
+core straps 1.7 um, ring 1.65 or 1.7 um     0.57%        0.82%
+ring 1.55 um, M2 to M4 connects added       0.57%        0.30%
+separate table grid, ring spaced 0.15 um    1.49%        0.82%
+=========================================  ===========  ===========
+
+With the ring's M4 sides at 1.65 um or more, pdngen dropped the VSS strap's via
+onto the first full row's rail (its pad came within 49 nm of the ring), and no
+ring offset let the ring's M5 side reach the corner rail: a pad 17 to 67 nm from
+the ring's M4 corner or a parallel M4 side was always left out, and a parallel
+M4 overlap makes no via. The flow therefore takes the core straps to 1.7 um and
+the ring to 1.6 um (commit 1e6fbcc), and cuts the rows level with a table's
+halo over the 6 um channel between the table's halo and its bank's, so that no
+such rail is left (commits 1e6fbcc and 973bd25). A placement blockage there was
+tried first: the taps already in those rows then lay outside any row
+(check_placement, 77 cells), and a cut one strap pitch wide left a 0.54 um row
+sliver at the bank's halo whose rails the grid could not reach (PDN-0179).
+
+The study could not place the design again, so the cut rows' effect on VDD is
+known only from the run below.
+
+SRAM edges in the top's DRC
+---------------------------
+
+The top's DRC found 62 M4.S.2 and 286 M4.W.3 markers at a bank's edge inside a
+partition. They do not come from the SRAM cells: the SRAM grid's last 0.6 um M5
+strap pair over each bank (offset 0.5 um, pitch 5.4 um) crossed the bank's east
+edge at 16.72 um, and its vias landed on the SRAM's M4 supply stripes, which end
+48 nm inside the edge. The M4 left under each via was 0.272 x 0.096 um, too short
+for its wide ends (M4.W.3), and at the mirrored bank's pin edge it stood 36 nm
+from the signal wires that end at the pin centres (M4.S.2, 40 nm). Sign-off
+treats an SRAM as a black box only at the level that places it, draws its LEF
+pins there and drops markers inside its pin area, so the partition's own deck
+passed. On a 3 x 20 um clip of the failing place (the kit's deck, outside
+sign-off):
+
+==========================================  ======  ======
+SRAM cell content in the partition's GDS    M4.S.2  M4.W.3
+==========================================  ======  ======
+empty (as signed off)                       16      52
+signal pins only                            16      52
+every LEF pin (the reverted 5738ba6)        34      0
+supply pins only                            34      0
+empty, without the edge strap's vias        0       0
+==========================================  ======  ======
+
+A partition DRC run of sign-off on a GDS with signal pins drawn failed (8 M4.S.2,
+72 M4.W.3, 45 of 225 windows, 28 minutes at 2 jobs), since the SRAMs were then no
+longer black boxes. The strap offset is now 1.2 um (commit 39b5de2): no strap
+over an SRAM crosses its edge (checked on the new grid), and the SRAM cells in
+the GDS stay empty. A full DRC run of the top at 2 jobs would take about three
+hours and was not run.
+
+Flat timing and the views
+-------------------------
+
+The top's SDC counts each port budget from the register nearest the mean clock
+arrival. The top's sign-off, with the partitions as views, averages the top's
+5,714 registers (642.9 ps, reference at 683.5 ps late); flat timing averaged all
+53,622, and the partitions, whose registers are clocked 34 to 53 ps later than
+the top's, moved the reference to 728.6 ps. Everything else on the path agreed:
+the view's setup arc (-51.2 ps) and the flat path's pin-to-register figure
+(-52.2 ps), the required time at the partition pin (1343.6 against 1343.7 ps),
+the drive and the parasitics (no unannotated net). ``scripts/flat_timing.tcl``
+now holds the clock off the partitions while the SDC is read (commit ecb731d),
+and reports each partition's mean register arrival against the top's. On the
+full run's databases, func and bist at the slow corner:
+
+=======================================  ==============  ============
+                                         Before          After
+=======================================  ==============  ============
+``pch2_cpl_mask[1]`` path, flat / views  -38.6 / +6.6    +6.6 / +6.6
+20 worst boundary inputs, views - flat   +45.2 to +45.8  0.0 to +0.7
+20 worst boundary outputs, views - flat  -45.6 to +2.1   -0.5 to +2.1
+boundary pins more than 5 ps apart       163 of 167      0
+=======================================  ==============  ============
+
+Not run on those databases: the fast corner and shift mode. Two differences
+remain unexplained: 243 pins with more than 428 ps of flat slack read 60 to
+85 ps harsher with the views, and the boundary outputs' hold differs by about
+17 ps. The partitions' registers are clocked after the top's because the top's
+tree was balanced against the early views and its register chain can only be
+cut back, not lengthened; balancing them would take about 41 ps from the
+``pch*_cpl_*`` inputs.
+
+The ECO's detailed routing
+--------------------------
+
+The partition's ECO route stopped on DRT-1231 at ``u_core.u_dirty.dirty[1147]``'s
+scan enable pin in every attempt. A plain ``detailed_route`` on the unchanged
+routed database, without any repair, stops the same way (24 minutes at 3
+threads), so the repair is not the cause. The scan enable net's wire ends in a
+3 nm M2 stub on a gcell line (x = 135.660 um, 238 gcells) over the pin, while all
+31 of the pin's access points lie west of it (x = 134.685 to 135.657 um). On a
+database with routing the router's first passes run incrementally, and each
+worker takes in the pins that a cut wire end inside its box touches, keeping only
+the access points inside the box (``FlexDR_init``). The routed partition held
+seven nets with such a stub, among them the tracker flop's D that stopped an
+earlier attempt. The ECO now takes the wires off those nets before routing
+(commit f13e14a). On the saved pre-route database of the reproduction (212 cells
+added, 42 resized, 397 nets to route), routing then passed the stop with no
+DRT-1231; it had 7,068 violations at 60% of its first pass when that trial was
+stopped at its 40-minute limit, so convergence was not shown there.
+
+The ECO also repeats its repair, up to three rounds, on the parasitics extracted
+after each routing while any miss remains (commit 1e6fbcc).
