@@ -563,7 +563,11 @@ delay buffers to meet them. The chain overshoots, so ``flow/cts.tcl`` cuts it
 back to the measured difference between the two groups' mean arrivals. A
 partition counts with the mean of its timing view's clock tree path, so that
 the top's registers and the partitions' registers are clocked together and
-the port budgets hold across the boundary. SRAM clock pins are taken off the
+the port budgets hold across the boundary. The chain can only be cut back, and
+in the full run of ``runs/signoff-run.rst`` the partitions' registers were
+clocked 34 to 53 ps after the top's at the slow corner. The port budgets count
+from the top's own registers (sign-off's reference with the views, and flat
+timing's), and ``scripts/flat_timing.py`` reports each partition's difference. SRAM clock pins are taken off the
 clock before the tree is built and each SRAM gets a clock buffer of its own
 beside the nearest leaf of the register tree afterwards. Leaf clusters hold at
 most 20 sinks within 40 um, clock wires over 60 um get a buffer, and the nets
