@@ -28,9 +28,9 @@ just above the east table SRAM. The grid there (read from the final database):
 Grid study on the full run's final partition (``scripts/pdn_study.tcl``,
 sign-off's method and power, workload power, 3 threads):
 
-=========================================  ===========  ===========
-Grid                                       VDD          VSS
-=========================================  ===========  ===========
+==========================================  ===========  ===========
+Grid                                        VDD          VSS
+==========================================  ===========  ===========
 as built (core straps 2.0 um, ring 1.5 um)  0.57%        0.82%
 core straps 1.7 um, ring 1.5 um             0.57%        0.32%
 core straps 1.7 um, ring 1.6 um             0.57%        0.30%
@@ -38,7 +38,7 @@ core straps 2.0 um, ring 1.6 um             0.57%        0.82%
 core straps 1.7 um, ring 1.65 or 1.7 um     0.57%        0.82%
 ring 1.55 um, M2 to M4 connects added       0.57%        0.30%
 separate table grid, ring spaced 0.15 um    1.49%        0.82%
-=========================================  ===========  ===========
+==========================================  ===========  ===========
 
 With the ring's M4 sides at 1.65 um or more, pdngen dropped the VSS strap's via
 onto the first full row's rail (its pad came within 49 nm of the ring), and no
@@ -140,3 +140,37 @@ stopped at its 40-minute limit, so convergence was not shown there.
 
 The ECO also repeats its repair, up to three rounds, on the parasitics extracted
 after each routing while any miss remains (commit 1e6fbcc).
+
+The rebuild
+-----------
+
+The partition ran from synthesis on commit 973bd25's floorplan and 39b5de2's
+grid (``make THREADS=8 build/flow/tag_partition/7_route.odb``, from 22:42 UTC on
+2026-12-21), and the top, from its synthesis on the partition's early views,
+beside it at 5 threads once the partition's clock tree was built. The ECO
+(commit f13e14a) then ran at 10 threads. Two earlier starts of the partition were
+stopped: one failed its placement check on the blockage described above, and one
+was stopped in its clock tree stage when the SRAM strap fault came to light.
+
+=========================  ===========================  ==========================
+Stage                      tag_partition                hbm_tag_ctrl
+=========================  ===========================  ==========================
+placement                  -6.5 ps (ideal clocks),      +0.3 ps, 6.2 min
+                           53.5% of the core, 12.9 min
+clock tree                 -0.4 ps / +11.8 ps hold,     +7.1 ps / +9.9 ps hold,
+                           2,668 hold cells, 281 leaf   2,942 hold cells, 4.2 min
+                           nets split behind 1,286
+                           buffers, 9.5 min
+global route               +14.7 ps / -1.5 ps hold,     +20.7 ps / +10.2 ps hold,
+                           no overflow, 57%; clock pin  no overflow; clock pin
+                           slew 79.1 ps at worst (an    slew 63.8 ps at
+                           SRAM's read clock), 27.2     ``u_partition0/clk``,
+                           min                          7.3 min
+detailed route             0 violations after 8         0 violations after 7
+                           passes (27,244 after the     passes, 331,323 um,
+                           first), 526,024 um, 22.2 GB  14.1 GB peak, 94.6 min
+                           peak, 99.1 min at 8 threads  at 5 threads
+=========================  ===========================  ==========================
+
+The first full run, for comparison: placement +1.6 ps, global route +2.8 ps /
+-42.2 ps hold, routing 82.4 minutes at 10 threads.
