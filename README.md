@@ -48,6 +48,18 @@ DRC deck at a register file's pin edge and was reverted; the top's DRC markers
 at those pins stay open. Every open item stands in
 `signoff/pending` with its figure.
 
+The causes of those misses were then found on that run's databases and fixed
+in the flow (`runs/closure-run.rst`): the partition's core straps ended 35 nm
+short of the first full row's rail above each table SRAM, and rows level with a
+table's halo held rails the ring could not reach; the last SRAM strap pair over
+each bank crossed the bank's edge, which left M4 stubs that the top's deck sees;
+the ECO's routing stopped on wire stubs that the router's own workers had left
+on gcell lines over pins, which forced the full reroute; and flat timing took the
+port budgets' reference register over the partitions' registers, which the
+top's sign-off cannot see. The partition was rebuilt from synthesis on those
+fixes and the current RTL; its results, so far, are in that record. Neither level
+has been through `signoff run` on them yet.
+
 ## Targets and results
 
 Figures come from the full run of `runs/signoff-run.rst` (partition ECO of
