@@ -7,8 +7,17 @@
 # timing passes through unchanged.
 source flow/common.tcl
 
+# Routing again moves wires that the repair was sized on, so make runs the repair again
+# on the newly extracted parasitics while anything is still missed, up to ECO_ROUNDS
+# rounds. Each round is a session of its own: a second round in the same session
+# crashed in global_route -end_incremental (signal 11) on the partition.
+set eco_round $::env(ECO_ROUND)
+set max_rounds $::env(ECO_ROUNDS)
+set done_marker $stage_dir/7_eco.done
+set work_db $stage_dir/7_eco_work.odb
+
 set ::clock_tree_built 1
-load_stage $stage_dir/7_route.odb
+load_stage [expr {$eco_round == 1 ? "$stage_dir/7_route.odb" : $work_db}]
 set_dont_use $dont_use_placed_cells
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 set top_layer [top_routing_layer]
@@ -65,22 +74,27 @@ proc net_signatures {} {
     return $signatures
 }
 
-file copy -force $stage_dir/7_route.odb $stage_dir/7_eco.odb
-# The copy keeps the routed database's date, which make would take for out of date.
-file mtime $stage_dir/7_eco.odb [clock seconds]
-extract_routed $stage_dir/7_route.odb $stage_dir/7_eco_routed.spef
-set setup_before [sta::worst_slack -max]
-set hold_before [sta::worst_slack -min]
-set electrical_before [electrical_violations]
+if {$eco_round == 1} {
+    file copy -force $stage_dir/7_route.odb $work_db
+    # The copy keeps the routed database's date, which make would take for out of date.
+    file mtime $work_db [clock seconds]
+    extract_routed $stage_dir/7_route.odb $stage_dir/7_eco_routed.spef
+} else {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $stage_dir/7_eco_routed.spef
+    }
+}
 set slow_clocks [slow_clock_nets $clock_slew_bound]
-puts [format "routed: worst setup %.1f ps, worst hold %.1f ps, %d slew or capacitance violations, %d clock nets over %.0f ps" \
-          $setup_before $hold_before $electrical_before [llength $slow_clocks] $clock_slew_bound]
+puts [format "before round %d: worst setup %.1f ps, worst hold %.1f ps, %d slew or capacitance violations, %d clock nets over %.0f ps" \
+          $eco_round [sta::worst_slack -max] [sta::worst_slack -min] [electrical_violations] [llength $slow_clocks] $clock_slew_bound]
 report_worst_slack -max
 report_worst_slack -min
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 \
-    > $report_dir/7_eco_before.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 \
-    >> $report_dir/7_eco_before.rpt
+if {$eco_round == 1} {
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 \
+        > $report_dir/7_eco_before.rpt
+    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 \
+        >> $report_dir/7_eco_before.rpt
+}
 
 # ECO_REPAIR=0 reads and reports the routed timing only. In the first pass the ECO's
 # detailed routing of the partition stalled at 70 violations after eight iterations.
@@ -88,25 +102,23 @@ set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}
 if {!$repair} {
     puts "ECO_REPAIR=0: the routed database passes through unrepaired"
 }
-# Routing again moves wires that the repair was sized on, so the repair is repeated on
-# the newly extracted parasitics while anything is still missed. In the full run the
-# partition ended one round at -6.6 ps after its reroute and the top at 4 slew pins.
-set max_rounds 3
 set fill_cells {}
 foreach vt {L R SL} {
     foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
         lappend fill_cells ${name}_ASAP7_75t_$vt
     }
 }
-file delete $report_dir/7_eco_changes.rpt
-for {set round 1} {$repair && $round <= $max_rounds} {incr round} {
-    if {$round > 1} {
-        set slow_clocks [slow_clock_nets $clock_slew_bound]
-    }
-    if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && [electrical_violations] == 0
-            && [llength $slow_clocks] == 0} {
-        break
-    }
+if {$eco_round == 1} {
+    file delete $report_dir/7_eco_changes.rpt
+}
+proc misses {} {
+    global slow_clocks
+    return [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || [electrical_violations] > 0
+                  || [llength $slow_clocks] > 0}]
+}
+set finished [expr {!$repair || ![misses]}]
+set rounds [expr {$finished ? "" : $eco_round}]
+foreach round $rounds {
     puts "ECO round $round"
     set before [net_signatures]
     remove_fillers
@@ -118,11 +130,17 @@ for {set round 1} {$repair && $round <= $max_rounds} {incr round} {
     # spread over 180 um, whose slew sign-off read at 0.45 ns against 0.32 on the routed
     # top. repair_design leaves such a net as it is; repair_tie_fanout puts a copy of the
     # tie cell beside each load, and legalization below places the copies.
+    # A tie cell that already drives one load is left alone, since repair_tie_fanout
+    # replaces every tie cell of a master it is given.
     set tie_ports {}
     foreach inst [[ord::get_db_block] getInsts] {
         set master [[$inst getMaster] getName]
         if {[regexp {^TIE(HI|LO)} $master -> kind]} {
-            dict set tie_ports $master [expr {$kind eq "HI" ? "H" : "L"}]
+            set port [expr {$kind eq "HI" ? "H" : "L"}]
+            set net [[$inst findITerm $port] getNet]
+            if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 2} {
+                dict set tie_ports $master $port
+            }
         }
     }
     dict for {master port} $tie_ports {
@@ -217,6 +235,7 @@ for {set round 1} {$repair && $round <= $max_rounds} {incr round} {
         filler_placement $fill_cells
         global_connect
         puts "ECO round $round changed no net; the repair stops here"
+        set finished 1
         break
     }
     global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.rpt
@@ -323,13 +342,20 @@ for {set round 1} {$repair && $round <= $max_rounds} {incr round} {
         error "ECO routing left $markers violations, see $report_dir/7_eco_drc.rpt"
     }
 
-    write_db $stage_dir/7_eco.odb
-    extract_routed $stage_dir/7_eco.odb $stage_dir/7_eco_routed.spef
+    write_db $work_db
+    extract_routed $work_db $stage_dir/7_eco_routed.spef
+    set slow_clocks [slow_clock_nets $clock_slew_bound]
     puts [format "after ECO round %d: worst setup %.1f ps, worst hold %.1f ps, %d slew or capacitance violations, %d clock nets over %.0f ps" $round \
               [sta::worst_slack -max] [sta::worst_slack -min] [electrical_violations] \
-              [llength [slow_clock_nets $clock_slew_bound]] $clock_slew_bound]
+              [llength $slow_clocks] $clock_slew_bound]
+    set finished [expr {![misses] || $round >= $max_rounds}]
 }
-file delete $stage_dir/7_eco_routed.spef
+if {$finished} {
+    file delete $stage_dir/7_eco_routed.spef
+    set file [open $done_marker w]
+    puts $file $eco_round
+    close $file
+}
 
 report_worst_slack -max
 report_worst_slack -min

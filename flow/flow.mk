@@ -14,6 +14,8 @@ PARTITION_CORE_UM ?= 146.88
 # TOP_ECO_REPAIR sets it for the top alone.
 ECO_REPAIR ?= 1
 TOP_ECO_REPAIR ?= $(ECO_REPAIR)
+# Repair rounds of the ECO, each followed by routing and extraction
+ECO_ROUNDS ?= 3
 
 PYTHON ?= python3
 YOSYS ?= yosys
@@ -123,10 +125,11 @@ $(PARTITION)/7_route.odb: $(PARTITION)/7_route.stamp
 	$(PARTITION_ENV) $(OPENROAD) -exit -no_init -log $(PARTITION)/logs/7_route.log flow/route.tcl
 
 $(PARTITION)/7_eco.stamp: FORCE | $(PARTITION)/7_route.odb
-	$(STAMP) $@ $(PARTITION)/7_route.odb flow/eco.tcl flow/load_groups.tcl $(COMMON_TCL) constraints/tag_partition.sdc --value eco_repair=$(ECO_REPAIR)
+	$(STAMP) $@ $(PARTITION)/7_route.odb flow/eco.tcl flow/load_groups.tcl $(COMMON_TCL) constraints/tag_partition.sdc --value eco_repair=$(ECO_REPAIR) \
+	  --value eco_rounds=$(ECO_ROUNDS)
 
 $(PARTITION)/7_eco.odb: $(PARTITION)/7_eco.stamp
-	$(PARTITION_ENV) $(OPENROAD) -exit -no_init -log $(PARTITION)/logs/7_eco.log flow/eco.tcl
+	$(call eco_rounds,$(PARTITION_ENV),$(PARTITION))
 
 $(PARTITION)/8_final.stamp: FORCE | $(PARTITION)/7_eco.odb
 	$(STAMP) $@ $(PARTITION)/7_eco.odb flow/final.tcl $(COMMON_TCL) constraints/tag_partition.sdc
@@ -226,10 +229,11 @@ $(TOP)/7_route.odb: $(TOP)/7_route.stamp
 	$(TOP_EARLY_ENV) $(OPENROAD) -exit -no_init -log $(TOP)/logs/7_route.log flow/route.tcl
 
 $(TOP)/7_eco.stamp: FORCE | $(TOP)/7_route.odb $(PARTITION)/tag_partition.lef
-	$(STAMP) $@ $(TOP)/7_route.odb flow/eco.tcl flow/load_groups.tcl $(COMMON_TCL) constraints/hbm_tag_ctrl.sdc $(PARTITION_VIEWS) --value eco_repair=$(TOP_ECO_REPAIR)
+	$(STAMP) $@ $(TOP)/7_route.odb flow/eco.tcl flow/load_groups.tcl $(COMMON_TCL) constraints/hbm_tag_ctrl.sdc $(PARTITION_VIEWS) --value eco_repair=$(TOP_ECO_REPAIR) \
+	  --value eco_rounds=$(ECO_ROUNDS)
 
 $(TOP)/7_eco.odb: $(TOP)/7_eco.stamp
-	$(TOP_ENV) ECO_REPAIR=$(TOP_ECO_REPAIR) $(OPENROAD) -exit -no_init -log $(TOP)/logs/7_eco.log flow/eco.tcl
+	$(call eco_rounds,$(TOP_ENV) ECO_REPAIR=$(TOP_ECO_REPAIR),$(TOP))
 
 $(TOP)/8_final.stamp: FORCE | $(TOP)/7_eco.odb
 	$(STAMP) $@ $(TOP)/7_eco.odb flow/final.tcl $(COMMON_TCL) constraints/hbm_tag_ctrl.sdc $(PARTITION_VIEWS)
@@ -261,6 +265,19 @@ handoff: $(PARTITION)/8_final.gds $(PARTITION)/tag_partition.lef $(TOP)/8_final.
 	  cp constraints/$$level.sdc $$out/$$level.sdc || exit 1; \
 	done
 	ls -l $(HANDOFF)/*
+
+# ECO rounds, each in a session of its own, until the round's script leaves its marker
+# The rounds work on a database of their own, which becomes the stage's output only at
+# the end, so that a run cut off between rounds is not taken for finished.
+# Arguments: environment, stage folder.
+define eco_rounds
+	rm -f $(2)/7_eco.done $(2)/7_eco_work.odb
+	for round in $$(seq $(ECO_ROUNDS)); do \
+	  $(1) ECO_ROUND=$$round ECO_ROUNDS=$(ECO_ROUNDS) $(OPENROAD) -exit -no_init -log $(2)/logs/7_eco_$$round.log flow/eco.tcl || exit 1; \
+	  if [ -f $(2)/7_eco.done ]; then break; fi; \
+	done; \
+	test -f $(2)/7_eco.done && mv $(2)/7_eco_work.odb $(2)/7_eco.odb
+endef
 
 # GDS from the final DEF, with the cells' layouts of every Vt
 # Arguments: design, stage folder, extra LEF and GDS files of hardened blocks.
