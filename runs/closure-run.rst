@@ -174,3 +174,27 @@ detailed route             0 violations after 8         0 violations after 7
 
 The first full run, for comparison: placement +1.6 ps, global route +2.8 ps /
 -42.2 ps hold, routing 82.4 minutes at 10 threads.
+
+The partition's ECO
+-------------------
+
+Extracted, the routed partition read -36.2 ps setup and -10.0 ps hold, with one
+slew or capacitance violation and 3 clock nets over 55 ps (the first full run:
+-40.6 ps and -53.8 ps). The first repair round split 3 leaf nets behind 2
+buffers, added 148 cells, removed 2 and resized 78, and 376 nets lost their
+wires; the stub check found 8 more nets (net9069, net9080, net8922, net8907,
+net8882, net8871, net11993, net14169). Incremental detailed routing then ran
+without DRT-1231 and converged in 5 passes (3,864, 286, 149, 2 and 0
+violations) in 29 minutes at 10 threads, 25.9 GB peak, against 2 hours 15
+minutes for the full reroute of the first full run. Extracted again, the
+partition read -17.8 ps setup, -5.5 ps hold, 1 slew violation and 2 clock nets
+over 55 ps: the reroute cost about 20 ps against the repair's 5 ps margin.
+
+The second round, in the same OpenROAD session, replaced all 134 tie cells once
+more (``repair_tie_fanout`` rebuilds every tie cell of a master it is given),
+added 2 cells and resized 20, and then crashed in ``global_route
+-end_incremental`` (signal 11) at 02:51. Make deleted the stage's database, so
+the first round's result was lost. Each round now runs in a session of its own
+on a work database, which becomes ``7_eco.odb`` only when the rounds end, and
+tie cells with one load are left alone (commit 09b60a3). The stage was started
+again on the same routed database at 03:20.
