@@ -161,6 +161,26 @@ views, so slack near the macros is an estimate.
      - 0 (global route)
      - 0 after the ECO; drc 348 markers at the partitions' SRAM pins
      - 26,922 synthesized, 31,536 routed, 73.4% with the partitions; 52 ECO cells
+   * - closure run, partition rebuilt on the new grid and corner pockets
+     - 39b5de2 (route); ECO round 1 of f13e14a
+     - ``tag_partition``
+     - routing; ECO round 1 (its second round crashed)
+     - +14.7 (global route); -36.2 routed; -17.8 after ECO round 1
+     - not recorded
+     - -1.5 ps (global route); -10.0 routed; -5.5 after round 1
+     - 0 (global route)
+     - 0 after routing (8 passes) and after ECO round 1 (5 passes)
+     - 2,668 hold cells at the tree stage, 526,024 um routed, 57%
+   * - closure run, top on the rebuilt partition's early views
+     - 39b5de2
+     - ``hbm_tag_ctrl``
+     - routing
+     - +20.7 (global route)
+     - not recorded
+     - +10.2 ps (global route)
+     - 0 (global route)
+     - 0 after routing (7 passes)
+     - 2,942 hold cells at the tree stage, 331,323 um routed
 
 The clean-checkout CI run of 01c795b, after the deadlock fix in 8e576d1, placed
 the partition at -3.0 ps worst slack (within the 50 ps goal); the top was not
@@ -182,5 +202,9 @@ Records:
 * ``signoff-run.rst``: the whole flow again from an empty build folder, stage
   wall times, the ECOs of both levels, their final stages, both levels' full
   sign-off runs and the project's own checks.
+* ``closure-run.rst``: the causes of the full run's misses, found on its
+  databases (the partition's grid at the table SRAMs, the SRAM straps at the
+  bank edges, the ECO's DRT-1231 stop, flat timing's budget reference), their
+  fixes, and the partition rebuilt on them.
 * ``signoff.csv``: sign-off's figures of the recorded runs (written by
   ``signoff run --record``).
