@@ -198,3 +198,7 @@ the first round's result was lost. Each round now runs in a session of its own
 on a work database, which becomes ``7_eco.odb`` only when the rounds end, and
 tie cells with one load are left alone (commit 09b60a3). The stage was started
 again on the same routed database at 03:20.
+
+``.ci/run`` on a clean clone of e8a82af, which holds every flow change of this
+record, passed in 27.1 minutes beside the partition's ECO at 10 threads. Its
+partition placement is byte-identical to this run's (-6.5 ps).
