@@ -197,7 +197,13 @@ added 2 cells and resized 20, and then crashed in ``global_route
 the first round's result was lost. Each round now runs in a session of its own
 on a work database, which becomes ``7_eco.odb`` only when the rounds end, and
 tie cells with one load are left alone (commit 09b60a3). The stage was started
-again on the same routed database at 03:20.
+again on the same routed database at 03:20. Its first round gave the same
+figures to the picosecond (-17.8 ps, -5.5 ps). The second round, in a session of
+its own, read them back from the work database and its parasitics, added 2 cells
+and resized 20 with no tie cell touched (59 nets to route, and 2 stub nets), and
+passed ``global_route -end_incremental``. Its detailed routing was still running
+at 04:21, when this record was closed; the session's end stops it, so the
+partition's ECO, final views, the top's ECO and both sign-offs are still to run.
 
 ``.ci/run`` on a clean clone of e8a82af, which holds every flow change of this
 record, passed in 27.1 minutes beside the partition's ECO at 10 threads. Its
