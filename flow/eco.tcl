@@ -57,16 +57,27 @@ proc electrical_violations {} {
 # Sign-off bounds clock slew at 60 ps at the typical corner, and the slow corner reads
 # higher, so the bound here leaves a margin.
 source flow/load_groups.tcl
+source flow/eco_hold.tcl
 set clock_slew_bound 55.0
 
-# Each net's pins, with their cells' masters and places, to find what the repair touched
+# A master's footprint: its name without the threshold-voltage flavour. The kit's three
+# flavours of a cell differ only in the implant layer of their obstructions, so a
+# repair that swaps a cell's flavour leaves its pins and its wires where they were,
+# and its nets keep their routes (round 1 on the partition rerouted 64 nets for flavour
+# swaps alone).
+proc footprint {master} {
+    regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+    return $base
+}
+
+# Each net's pins, with their cells' footprints and places, to find what the repair touched
 proc net_signatures {} {
     set signatures {}
     foreach net [[ord::get_db_block] getNets] {
         set pins {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [footprint [[$inst getMaster] getName]] \
                               [$inst getLocation] [$inst getOrient]]
         }
         dict set signatures [$net getName] [lsort $pins]
@@ -170,14 +181,16 @@ foreach round $rounds {
     set_case_analysis 0 [get_ports test_mode]
     repair_timing -setup -setup_margin 5 -max_passes 50
     repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+    repair_hold_leftovers $round 5 5
     # Only new and resized cells are legalized. With every cell free, legalization moved
     # 82 cells of the partition, and detailed routing then stopped on a moved flop's scan
-    # enable pin, which had no access point left (DRT-1231).
+    # enable pin, which had no access point left (DRT-1231). A cell that only changed
+    # flavour keeps its footprint and stays where it is.
     set held {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
         if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-                && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+                && [footprint [lindex [dict get $cells_before $name] 0]] eq [footprint [[$inst getMaster] getName]]} {
             $inst setPlacementStatus LOCKED
             lappend held $inst
         }
@@ -192,14 +205,17 @@ foreach round $rounds {
     set cells_after [cell_places]
     set changes [open $report_dir/7_eco_changes.rpt a]
     puts $changes "round $round"
-    set counts {added 0 removed 0 resized 0 moved 0}
+    set counts {added 0 removed 0 resized 0 swapped 0 moved 0}
     dict for {name place} $cells_after {
         if {![dict exists $cells_before $name]} {
             puts $changes "added   $name [lindex $place 0]"
             dict incr counts added
-        } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $place 0]} {
+        } elseif {[footprint [lindex [dict get $cells_before $name] 0]] ne [footprint [lindex $place 0]]} {
             puts $changes "resized $name [lindex [dict get $cells_before $name] 0] -> [lindex $place 0]"
             dict incr counts resized
+        } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $place 0]} {
+            puts $changes "swapped $name [lindex [dict get $cells_before $name] 0] -> [lindex $place 0]"
+            dict incr counts swapped
         } elseif {[dict get $cells_before $name] ne $place} {
             puts $changes "moved   $name [lindex $place 0]"
             dict incr counts moved
@@ -227,14 +243,18 @@ foreach round $rounds {
         }
     }
     close $changes
-    puts [format "ECO repair: %d cells added, %d removed, %d resized, %d moved, %d nets to route again (%s)" \
-              [dict get $counts added] [dict get $counts removed] [dict get $counts resized] [dict get $counts moved] \
+    puts [format "ECO repair: %d cells added, %d removed, %d resized, %d changed flavour only, %d moved, %d nets to route again (%s)" \
+              [dict get $counts added] [dict get $counts removed] [dict get $counts resized] [dict get $counts swapped] [dict get $counts moved] \
               $rerouted $report_dir/7_eco_changes.rpt]
     if {$rerouted == 0} {
+        # Flavour swaps alone keep every wire, so the extracted parasitics still hold
+        # and the work database takes the swaps without routing.
         global_route -end_incremental
         filler_placement $fill_cells
         global_connect
-        puts "ECO round $round changed no net; the repair stops here"
+        write_db $work_db
+        puts [format "ECO round %d changed no net; the repair stops here: worst setup %.1f ps, worst hold %.1f ps on the same parasitics" \
+                  $round [sta::worst_slack -max] [sta::worst_slack -min]]
         set finished 1
         break
     }

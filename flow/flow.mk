@@ -125,7 +125,7 @@ $(PARTITION)/7_route.odb: $(PARTITION)/7_route.stamp
 	$(PARTITION_ENV) $(OPENROAD) -exit -no_init -log $(PARTITION)/logs/7_route.log flow/route.tcl
 
 $(PARTITION)/7_eco.stamp: FORCE | $(PARTITION)/7_route.odb
-	$(STAMP) $@ $(PARTITION)/7_route.odb flow/eco.tcl flow/load_groups.tcl $(COMMON_TCL) constraints/tag_partition.sdc --value eco_repair=$(ECO_REPAIR) \
+	$(STAMP) $@ $(PARTITION)/7_route.odb flow/eco.tcl flow/eco_hold.tcl flow/load_groups.tcl $(COMMON_TCL) constraints/tag_partition.sdc --value eco_repair=$(ECO_REPAIR) \
 	  --value eco_rounds=$(ECO_ROUNDS)
 
 $(PARTITION)/7_eco.odb: $(PARTITION)/7_eco.stamp
@@ -229,7 +229,7 @@ $(TOP)/7_route.odb: $(TOP)/7_route.stamp
 	$(TOP_EARLY_ENV) $(OPENROAD) -exit -no_init -log $(TOP)/logs/7_route.log flow/route.tcl
 
 $(TOP)/7_eco.stamp: FORCE | $(TOP)/7_route.odb $(PARTITION)/tag_partition.lef
-	$(STAMP) $@ $(TOP)/7_route.odb flow/eco.tcl flow/load_groups.tcl $(COMMON_TCL) constraints/hbm_tag_ctrl.sdc $(PARTITION_VIEWS) --value eco_repair=$(TOP_ECO_REPAIR) \
+	$(STAMP) $@ $(TOP)/7_route.odb flow/eco.tcl flow/eco_hold.tcl flow/load_groups.tcl $(COMMON_TCL) constraints/hbm_tag_ctrl.sdc $(PARTITION_VIEWS) --value eco_repair=$(TOP_ECO_REPAIR) \
 	  --value eco_rounds=$(ECO_ROUNDS)
 
 $(TOP)/7_eco.odb: $(TOP)/7_eco.stamp
