@@ -84,61 +84,81 @@ $(PARTITION)/1_synth.stamp: FORCE | $(PLATFORM_STAMP)
 	$(STAMP) $@ flow/synth.tcl flow/clock_gate_map.v flow/platform.tcl $(PLATFORM_STAMP) --design $(PARTITION_JSON)
 
 $(PARTITION)/1_synth.v: $(PARTITION)/1_synth.stamp
+	@date +%s > $@.start
 	mkdir -p $(PARTITION)/logs $(PARTITION)/reports
 	$(PARTITION_ENV) $(YOSYS) -q -l $(PARTITION)/logs/1_synth.log -c flow/synth.tcl
+	@echo "$$(cat $@.start) $$(date +%s)" > $@.time && rm -f $@.start
 
 $(PARTITION)/2_floorplan.stamp: FORCE | $(PARTITION)/1_synth.v
 	$(STAMP) $@ $(PARTITION)/1_synth.v flow/floorplan.tcl flow/partition_floorplan.tcl flow/partition_pins.tcl flow/scan.tcl $(COMMON_TCL) \
 	  constraints/tag_partition.sdc --value core=$(PARTITION_CORE_UM)
 
 $(PARTITION)/2_floorplan.odb: $(PARTITION)/2_floorplan.stamp
+	@date +%s > $@.start
 	$(PARTITION_ENV) $(OPENROAD) -exit -no_init -log $(PARTITION)/logs/2_floorplan.log flow/floorplan.tcl
+	@echo "$$(cat $@.start) $$(date +%s)" > $@.time && rm -f $@.start
 
 $(PARTITION)/3_pdn.stamp: FORCE | $(PARTITION)/2_floorplan.odb
 	$(STAMP) $@ $(PARTITION)/2_floorplan.odb flow/pdn.tcl flow/partition_pdn.tcl $(COMMON_TCL)
 
 $(PARTITION)/3_pdn.odb: $(PARTITION)/3_pdn.stamp
+	@date +%s > $@.start
 	$(PARTITION_ENV) $(OPENROAD) -exit -no_init -log $(PARTITION)/logs/3_pdn.log flow/pdn.tcl
+	@echo "$$(cat $@.start) $$(date +%s)" > $@.time && rm -f $@.start
 
 $(PARTITION)/4_place.stamp: FORCE | $(PARTITION)/3_pdn.odb
 	$(STAMP) $@ $(PARTITION)/3_pdn.odb flow/place.tcl flow/partition_pins.tcl flow/scan.tcl $(COMMON_TCL) constraints/tag_partition.sdc
 
 $(PARTITION)/4_place.odb: $(PARTITION)/4_place.stamp
+	@date +%s > $@.start
 	$(PARTITION_ENV) $(OPENROAD) -exit -no_init -log $(PARTITION)/logs/4_place.log flow/place.tcl
+	@echo "$$(cat $@.start) $$(date +%s)" > $@.time && rm -f $@.start
 
 $(PARTITION)/5_cts.stamp: FORCE | $(PARTITION)/4_place.odb
 	$(STAMP) $@ $(PARTITION)/4_place.odb flow/cts.tcl flow/load_groups.tcl flow/clock_balance.tcl flow/scan.tcl $(COMMON_TCL) constraints/tag_partition.sdc
 
 $(PARTITION)/5_cts.odb: $(PARTITION)/5_cts.stamp
+	@date +%s > $@.start
 	$(PARTITION_ENV) $(OPENROAD) -exit -no_init -log $(PARTITION)/logs/5_cts.log flow/cts.tcl
+	@echo "$$(cat $@.start) $$(date +%s)" > $@.time && rm -f $@.start
 
 $(PARTITION)/6_grt.stamp: FORCE | $(PARTITION)/5_cts.odb
 	$(STAMP) $@ $(PARTITION)/5_cts.odb flow/grt.tcl flow/load_groups.tcl flow/clock_balance.tcl $(COMMON_TCL) constraints/tag_partition.sdc
 
 $(PARTITION)/6_grt.odb: $(PARTITION)/6_grt.stamp
+	@date +%s > $@.start
 	$(PARTITION_ENV) $(OPENROAD) -exit -no_init -log $(PARTITION)/logs/6_grt.log flow/grt.tcl
+	@echo "$$(cat $@.start) $$(date +%s)" > $@.time && rm -f $@.start
 
 $(PARTITION)/7_route.stamp: FORCE | $(PARTITION)/6_grt.odb
 	$(STAMP) $@ $(PARTITION)/6_grt.odb flow/route.tcl $(COMMON_TCL)
 
 $(PARTITION)/7_route.odb: $(PARTITION)/7_route.stamp
+	@date +%s > $@.start
 	$(PARTITION_ENV) $(OPENROAD) -exit -no_init -log $(PARTITION)/logs/7_route.log flow/route.tcl
+	@echo "$$(cat $@.start) $$(date +%s)" > $@.time && rm -f $@.start
 
 $(PARTITION)/7_eco.stamp: FORCE | $(PARTITION)/7_route.odb
 	$(STAMP) $@ $(PARTITION)/7_route.odb flow/eco.tcl flow/eco_hold.tcl flow/load_groups.tcl $(COMMON_TCL) constraints/tag_partition.sdc --value eco_repair=$(ECO_REPAIR) \
 	  --value eco_rounds=$(ECO_ROUNDS)
 
 $(PARTITION)/7_eco.odb: $(PARTITION)/7_eco.stamp
+	@date +%s > $@.start
 	$(call eco_rounds,$(PARTITION_ENV),$(PARTITION))
+	@echo "$$(cat $@.start) $$(date +%s)" > $@.time && rm -f $@.start
 
 $(PARTITION)/8_final.stamp: FORCE | $(PARTITION)/7_eco.odb
 	$(STAMP) $@ $(PARTITION)/7_eco.odb flow/final.tcl $(COMMON_TCL) constraints/tag_partition.sdc
 
 $(PARTITION)/8_final.odb: $(PARTITION)/8_final.stamp
+	@date +%s > $@.start
 	$(PARTITION_ENV) $(OPENROAD) -exit -no_init -log $(PARTITION)/logs/8_final.log flow/final.tcl
+	@echo "$$(cat $@.start) $$(date +%s)" > $@.time && rm -f $@.start
 
 $(PARTITION)/8_final.gds: $(PARTITION)/8_final.odb flow/gds.py
+	@date +%s > $@.start
 	$(call stream_gds,tag_partition,$(PARTITION),)
+	@echo "$$(cat $@.start) $$(date +%s)" > $@.time && rm -f $@.start
 
 # The abstract comes from the final database. ABSTRACT_SOURCE=4_place gives an early
 # one from placement, with the clock tree's insertion left out, for work on the top.
@@ -149,7 +169,9 @@ $(PARTITION)/abstract.stamp: FORCE | $(PARTITION)/$(ABSTRACT_SOURCE).odb
 	$(STAMP) $@ $(PARTITION)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl $(COMMON_TCL) constraints/tag_partition.sdc
 
 $(PARTITION)/tag_partition.lef: $(PARTITION)/abstract.stamp
+	@date +%s > $@.start
 	$(PARTITION_ENV) $(OPENROAD) -exit -no_init -log $(PARTITION)/logs/abstract.log flow/abstract.tcl
+	@echo "$$(cat $@.start) $$(date +%s)" > $@.time && rm -f $@.start
 
 # Early views, for the top's stages up to routing
 # The top is placed, clocked and routed against the partition's views from its clock
@@ -164,8 +186,10 @@ $(PARTITION_EARLY)/abstract.stamp: FORCE | $(PARTITION)/$(EARLY_SOURCE).odb
 	$(STAMP) $@ $(PARTITION)/$(EARLY_SOURCE).odb flow/abstract.tcl $(COMMON_TCL) constraints/tag_partition.sdc
 
 $(PARTITION_EARLY)/tag_partition.lef: $(PARTITION_EARLY)/abstract.stamp
+	@date +%s > $@.start
 	$(PARTITION_ENV) ABSTRACT_SOURCE=$(EARLY_SOURCE) VIEW_DIR=$(PARTITION_EARLY) $(OPENROAD) -exit -no_init \
 	  -log $(PARTITION_EARLY)/logs/abstract.log flow/abstract.tcl
+	@echo "$$(cat $@.start) $$(date +%s)" > $@.time && rm -f $@.start
 
 # Top, with the partition as its abstract
 # Every top stage that times the design reads the partition's timing views: the early
@@ -187,69 +211,91 @@ $(TOP)/1_synth.stamp: FORCE | $(PLATFORM_STAMP) $(PARTITION_EARLY)/tag_partition
 	  $(PARTITION_EARLY)/tag_partition_slow.lib --design $(TOP_JSON)
 
 $(TOP)/1_synth.v: $(TOP)/1_synth.stamp
+	@date +%s > $@.start
 	mkdir -p $(TOP)/logs $(TOP)/reports
 	$(TOP_EARLY_ENV) $(YOSYS) -q -l $(TOP)/logs/1_synth.log -c flow/synth.tcl
+	@echo "$$(cat $@.start) $$(date +%s)" > $@.time && rm -f $@.start
 
 $(TOP)/2_floorplan.stamp: FORCE | $(TOP)/1_synth.v
 	$(STAMP) $@ $(TOP)/1_synth.v $(PARTITION_EARLY)/tag_partition.lef $(EARLY_VIEWS) flow/floorplan.tcl flow/top_floorplan.tcl flow/top_pins.tcl flow/scan.tcl $(COMMON_TCL) \
 	  constraints/hbm_tag_ctrl.sdc
 
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.stamp
+	@date +%s > $@.start
 	$(TOP_EARLY_ENV) $(OPENROAD) -exit -no_init -log $(TOP)/logs/2_floorplan.log flow/floorplan.tcl
+	@echo "$$(cat $@.start) $$(date +%s)" > $@.time && rm -f $@.start
 
 $(TOP)/3_pdn.stamp: FORCE | $(TOP)/2_floorplan.odb
 	$(STAMP) $@ $(TOP)/2_floorplan.odb flow/pdn.tcl flow/top_pdn.tcl $(COMMON_TCL)
 
 $(TOP)/3_pdn.odb: $(TOP)/3_pdn.stamp
+	@date +%s > $@.start
 	$(TOP_EARLY_ENV) $(OPENROAD) -exit -no_init -log $(TOP)/logs/3_pdn.log flow/pdn.tcl
+	@echo "$$(cat $@.start) $$(date +%s)" > $@.time && rm -f $@.start
 
 $(TOP)/4_place.stamp: FORCE | $(TOP)/3_pdn.odb
 	$(STAMP) $@ $(TOP)/3_pdn.odb flow/place.tcl flow/top_pins.tcl flow/top_port_stages.tcl flow/scan.tcl $(COMMON_TCL) constraints/hbm_tag_ctrl.sdc \
 	  $(EARLY_VIEWS)
 
 $(TOP)/4_place.odb: $(TOP)/4_place.stamp
+	@date +%s > $@.start
 	$(TOP_EARLY_ENV) $(OPENROAD) -exit -no_init -log $(TOP)/logs/4_place.log flow/place.tcl
+	@echo "$$(cat $@.start) $$(date +%s)" > $@.time && rm -f $@.start
 
 $(TOP)/5_cts.stamp: FORCE | $(TOP)/4_place.odb
 	$(STAMP) $@ $(TOP)/4_place.odb flow/cts.tcl flow/load_groups.tcl flow/clock_balance.tcl flow/scan.tcl $(COMMON_TCL) constraints/hbm_tag_ctrl.sdc $(EARLY_VIEWS)
 
 $(TOP)/5_cts.odb: $(TOP)/5_cts.stamp
+	@date +%s > $@.start
 	$(TOP_EARLY_ENV) $(OPENROAD) -exit -no_init -log $(TOP)/logs/5_cts.log flow/cts.tcl
+	@echo "$$(cat $@.start) $$(date +%s)" > $@.time && rm -f $@.start
 
 $(TOP)/6_grt.stamp: FORCE | $(TOP)/5_cts.odb
 	$(STAMP) $@ $(TOP)/5_cts.odb flow/grt.tcl flow/load_groups.tcl flow/clock_balance.tcl $(COMMON_TCL) constraints/hbm_tag_ctrl.sdc $(EARLY_VIEWS)
 
 $(TOP)/6_grt.odb: $(TOP)/6_grt.stamp
+	@date +%s > $@.start
 	$(TOP_EARLY_ENV) $(OPENROAD) -exit -no_init -log $(TOP)/logs/6_grt.log flow/grt.tcl
+	@echo "$$(cat $@.start) $$(date +%s)" > $@.time && rm -f $@.start
 
 $(TOP)/7_route.stamp: FORCE | $(TOP)/6_grt.odb
 	$(STAMP) $@ $(TOP)/6_grt.odb flow/route.tcl $(COMMON_TCL)
 
 $(TOP)/7_route.odb: $(TOP)/7_route.stamp
+	@date +%s > $@.start
 	$(TOP_EARLY_ENV) $(OPENROAD) -exit -no_init -log $(TOP)/logs/7_route.log flow/route.tcl
+	@echo "$$(cat $@.start) $$(date +%s)" > $@.time && rm -f $@.start
 
 $(TOP)/7_eco.stamp: FORCE | $(TOP)/7_route.odb $(PARTITION)/tag_partition.lef
 	$(STAMP) $@ $(TOP)/7_route.odb flow/eco.tcl flow/eco_hold.tcl flow/load_groups.tcl $(COMMON_TCL) constraints/hbm_tag_ctrl.sdc $(PARTITION_VIEWS) --value eco_repair=$(TOP_ECO_REPAIR) \
 	  --value eco_rounds=$(ECO_ROUNDS)
 
 $(TOP)/7_eco.odb: $(TOP)/7_eco.stamp
+	@date +%s > $@.start
 	$(call eco_rounds,$(TOP_ENV) ECO_REPAIR=$(TOP_ECO_REPAIR),$(TOP))
+	@echo "$$(cat $@.start) $$(date +%s)" > $@.time && rm -f $@.start
 
 $(TOP)/8_final.stamp: FORCE | $(TOP)/7_eco.odb
 	$(STAMP) $@ $(TOP)/7_eco.odb flow/final.tcl $(COMMON_TCL) constraints/hbm_tag_ctrl.sdc $(PARTITION_VIEWS)
 
 $(TOP)/8_final.odb: $(TOP)/8_final.stamp
+	@date +%s > $@.start
 	$(TOP_ENV) $(OPENROAD) -exit -no_init -log $(TOP)/logs/8_final.log flow/final.tcl
+	@echo "$$(cat $@.start) $$(date +%s)" > $@.time && rm -f $@.start
 
 $(TOP)/8_final.gds: $(TOP)/8_final.odb $(PARTITION)/8_final.gds flow/gds.py
+	@date +%s > $@.start
 	$(call stream_gds,hbm_tag_ctrl,$(TOP),$(PARTITION)/tag_partition.lef $(PARTITION)/8_final.gds)
+	@echo "$$(cat $@.start) $$(date +%s)" > $@.time && rm -f $@.start
 
 $(TOP)/abstract.stamp: FORCE | $(TOP)/8_final.odb
 	$(STAMP) $@ $(TOP)/8_final.odb $(PARTITION)/tag_partition.lef $(PARTITION)/tag_partition_slow.lib flow/abstract.tcl \
 	  $(COMMON_TCL) constraints/hbm_tag_ctrl.sdc
 
 $(TOP)/hbm_tag_ctrl.lef: $(TOP)/abstract.stamp
+	@date +%s > $@.start
 	$(TOP_ENV) ABSTRACT_SOURCE=8_final $(OPENROAD) -exit -no_init -log $(TOP)/logs/abstract.log flow/abstract.tcl
+	@echo "$$(cat $@.start) $$(date +%s)" > $@.time && rm -f $@.start
 
 # Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF and SDC
 HANDOFF := build/handoff
