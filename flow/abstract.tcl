@@ -235,16 +235,27 @@ foreach clock_slew $view_slews {
 # kinder than flat timing at FF. The fast view, on which the top's hold is judged, takes
 # the shortest paths instead, derate-free as write_timing_model leaves its arcs.
 set shortest {}
+# Each output's load axis, from its clock-to-output tables: write_timing_model takes it
+# from the output's driver, so outputs behind different cells have different axes (the
+# ECO of the closure run sized one output's driver up, and its axis doubled).
+set pin_axes {}
 if {$corner eq "fast"} {
-    set loads {}
     dict for {key table} [dict get $arcs $view_clock_slew] {
         if {[lindex $key 2] eq "rising_edge"} {
-            lappend loads [regsub -all {\s} [dict get $table index_1] ""]
+            set axis [regsub -all {\s} [dict get $table index_1] ""]
+            set pin [lindex $key 0]
+            if {[dict exists $pin_axes $pin] && [dict get $pin_axes $pin] ne $axis} {
+                error "$view: the clock-to-output arcs of $pin have two load axes, and one is expected"
+            }
+            dict set pin_axes $pin $axis
         }
     }
-    set loads [lsort -unique $loads]
-    if {[llength $loads] != 1} {
-        error "$view: the clock-to-output arcs have [llength $loads] load axes, and one is expected"
+    if {[dict size $pin_axes] == 0} {
+        error "$view: no clock-to-output arc to take the shortest paths for"
+    }
+    set axes {}
+    dict for {pin axis} $pin_axes {
+        dict lappend axes $axis $pin
     }
     unset_path_exceptions -to [all_outputs]
     set_false_path -from $data_inputs
@@ -258,15 +269,28 @@ if {$corner eq "fast"} {
             }
         }
     }
-    set output_pins [lmap port [all_outputs] { sta::get_port_pin_error port $port }]
+    set output_ports {}
+    foreach port [all_outputs] {
+        dict set output_ports [get_full_name $port] $port
+    }
     foreach clock_slew $view_slews {
         set_input_transition $clock_slew $clock_ports
-        foreach load [split [lindex $loads 0] ,] {
-            set_load $load [all_outputs]
-            foreach pin $output_pins {
-                foreach rf {rise fall} {
-                    dict lappend shortest [list [get_full_name $pin] cell_$rf] [get_property $pin arrival_min_$rf]
-                    dict lappend shortest [list [get_full_name $pin] ${rf}_transition] [get_property $pin slew_min_$rf]
+        dict for {axis names} $axes {
+            set ports {}
+            foreach name $names {
+                if {![dict exists $output_ports $name]} {
+                    error "$view: the clock-to-output arc of $name names no output port"
+                }
+                lappend ports [dict get $output_ports $name]
+            }
+            foreach load [split $axis ,] {
+                set_load $load $ports
+                foreach name $names port $ports {
+                    set pin [sta::get_port_pin_error port $port]
+                    foreach rf {rise fall} {
+                        dict lappend shortest [list $name cell_$rf] [get_property $pin arrival_min_$rf]
+                        dict lappend shortest [list $name ${rf}_transition] [get_property $pin slew_min_$rf]
+                    }
                 }
             }
         }
@@ -279,7 +303,6 @@ if {$corner eq "fast"} {
 # clock and data slews.
 set slew_axis [join [lmap slew $view_slews { format %.5f $slew }] ", "]
 set count [llength $view_slews]
-set load_count [expr {[dict size $shortest] > 0 ? [llength [split [lindex $loads 0] ,]] : 0}]
 set input [open $view.$view_clock_slew]
 set output [open $view w]
 set pin ""
@@ -351,6 +374,7 @@ while {[gets $input line] >= 0} {
         puts $output "$indent\}"
     } elseif {$type eq "rising_edge" && [dict size $shortest] > 0} {
         set values [dict get $shortest [list $pin $table]]
+        set load_count [llength [split [dict get $pin_axes $pin] ,]]
         if {"INF" in $values || [llength $values] != $count * $load_count} {
             error "$view: no shortest path from the clock to $pin at some slews and loads"
         }
