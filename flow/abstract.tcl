@@ -384,6 +384,8 @@ while {[gets $input line] >= 0} {
             lappend rows "\"[join [lmap value $cells { format %.5f $value }] ", "]\""
         }
         puts $output "$indent$table\(${template}_slew) \{"
+        puts $output "$indent  index_1(\"$slew_axis\");"
+        puts $output "$indent  index_2(\"[join [split [dict get $pin_axes $pin] ,] ", "]\");"
         puts $output "$indent  values([join $rows ", \\\n$indent    "]);"
         puts $output "$indent\}"
     } elseif {$type in {rising_edge combinational}} {
@@ -396,6 +398,12 @@ while {[gets $input line] >= 0} {
             lappend rows "\"[dict get $arcs $slew $key values]\""
         }
         puts $output "$indent$table\(${template}_slew) \{"
+        # A table's own load axis overrides its template's, as write_timing_model
+        # gives it, so it is written out with the slew axis.
+        if {[dict exists $arcs $view_clock_slew $key index_1]} {
+            puts $output "$indent  index_1(\"$slew_axis\");"
+            puts $output "$indent  index_2(\"[dict get $arcs $view_clock_slew $key index_1]\");"
+        }
         puts $output "$indent  values([join $rows ", \\\n$indent    "]);"
         puts $output "$indent\}"
     } else {
