@@ -202,9 +202,87 @@ figures to the picosecond (-17.8 ps, -5.5 ps). The second round, in a session of
 its own, read them back from the work database and its parasitics, added 2 cells
 and resized 20 with no tie cell touched (59 nets to route, and 2 stub nets), and
 passed ``global_route -end_incremental``. Its detailed routing was still running
-at 04:21, when this record was closed; the session's end stops it, so the
-partition's ECO, final views, the top's ECO and both sign-offs are still to run.
+at 04:21, when that session ended and stopped it.
 
 ``.ci/run`` on a clean clone of e8a82af, which holds every flow change of this
 record, passed in 27.1 minutes beside the partition's ECO at 10 threads. Its
 partition placement is byte-identical to this run's (-6.5 ps).
+
+The ECO, run to the end
+-----------------------
+
+The next session read the first round's work database before starting the ECO
+again. Two causes held the repair back:
+
+* Of the round's 92 resized cells, 64 had only changed threshold-voltage
+  flavour. The kit's flavours of a cell differ only in the implant layer of
+  their obstructions, so their pins and wires stay where they were, but the ECO
+  took every master change for a changed net and routed those nets again. A
+  swap now keeps its nets' wires, and a round of swaps alone keeps the
+  extracted parasitics exact (commit 81e62b6).
+* ``repair_timing -hold`` left ``u_tracker.entry[1297]/SI`` (fed from
+  ``scan_in[0]`` through its input buffer and two wire buffers) at -5.5 ps in
+  both rounds with 94 ps of setup slack (RSZ-0064). ``flow/eco_hold.tcl`` puts
+  delay cells in front of such a pin while its setup slack allows; a probe on
+  the round's database took it from -5.5 to +7.2 ps with two ``HB1xp67``.
+
+The stage ran again from the routed database at 05:05 on 81e62b6, at 14
+threads:
+
+=====  =========================  ====================================  ==============  ======================
+Round  Before (setup / hold)      Repair                                Routing         After (setup / hold)
+=====  =========================  ====================================  ==============  ======================
+1      -36.2 / -10.0 ps           150 cells added (134 tie copies),     5 passes,       -14.4 / +6.7 ps
+                                  2 removed, 24 resized, 54 flavour     27.3 min
+                                  swaps; 232 nets and 8 stub nets
+2      -14.4 / +6.7 ps            1 added, 4 resized, 15 swaps;         4 passes,       -12.9 / +6.8 ps
+                                  15 nets                               27.7 min
+3      -12.9 / +6.8 ps            1 resized, 2 swaps; 4 nets            4 passes,       +5.2 / +6.8 ps
+                                                                        23.7 min
+=====  =========================  ====================================  ==============  ======================
+
+Every round's routing ended with 0 violations and no DRT-1231. Its first pass
+visits the whole partition however few nets lost their wires (12 minutes at 14
+threads with 4 nets), so a round costs about 35 minutes with its extraction
+and start-up. The figures after each round are read in a session of its own
+from the work database; the same session's reading after the routing gave hold
+1.1 ps lower in round 1.
+
+The second round's loss has a cause of its own. ``repair_design`` found the
+27-load net ``net6955`` at 289.7 ps of slew against its 10% margin and put a
+buffer (``load_slew14606``) on it. The estimate source was unset, so the nets
+it changed had no parasitics (EST-0027, wire load models, which the kit does
+not have): the buffer looked free, the repair read +5.2 ps, and once routed the
+path through it read -12.9 ps with 116 ps from the buffer through its 15 loads'
+wire to ``place6958``. The third round repaired on exact parasitics and its
+only changes were sizes and swaps, so its +5.2 ps held through the routing.
+Commit 7ad3b91 estimates the changed nets from placement (Steiner trees on the
+layers' RC) in both repairs; with the routed source instead, ``repair_design``
+stopped on RSZ-0074 (a global route that reached 1 of its net's 2 pins) in a
+probe of the second round's database.
+
+Before the third round ended, commit 7ad3b91 changed ``flow/eco.tcl`` under the
+running session. OpenROAD reads its script as it goes, so the round's closing
+reports failed on a Tcl error (line 383) after the work database and the
+stage's marker had been written; the recipe's last step, renaming the work
+database to ``7_eco.odb``, was done by hand. The partition's ECO therefore
+comes from 81e62b6's ``flow/eco.tcl`` (later stages held with ``make -o``), and
+``flow/eco.tcl`` was not changed again while a stage ran.
+
+The final stage read +5.1 ps setup and +6.8 ps hold. Its fast timing view then
+stopped on an output with a second load axis: ``write_timing_model`` takes an
+output's axis from its driver, and the ECO had sized ``scan_out[0]``'s driver
+up. The views now take each output's shortest paths at its own axis (commit
+10b8302), and write a table's own axes where it has them (66d4da3); before
+that, ``scan_out[0]``'s tables in the slow and typical views had been written
+under the template's axis, at half their loads.
+
+The partition's sign-off of this database (``make signoff-partition RECORD=1``,
+5 jobs) renewed the partition's rows of ``runs/signoff.csv`` (setup +5.1 ps,
+hold +6.8 ps, 526,412 um of wire). While it ran, its items lock, design, size,
+structure, grid, equiv, lvs, crossings, placement, bench, power, macros and
+coverage had passed and ir had failed; the machine was then replaced, with the
+build folder and the run's log, before its verdict and its remaining items
+(slack, electrical, clocks, drc, gatesim, mutants and the rest) were read. The
+top's ECO on these views and the top's sign-off were lost the same way. Both
+levels are built again from a clean checkout in the next run.

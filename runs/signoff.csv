@@ -18,16 +18,16 @@ hbm_tag_ctrl,wire_length_um,322009
 tag_partition,bench_cycles,5035
 tag_partition,bench_hit_throughput,1
 tag_partition,bench_miss_throughput,2
-tag_partition,cell_area_um2,8967.85
+tag_partition,cell_area_um2,8928.38
 tag_partition,core_area_um2,21573.7
 tag_partition,die_area_um2,22212.9
 tag_partition,excepted_endpoints,24
 tag_partition,exceptions,5
-tag_partition,hold_slack_ns,-0.004418
-tag_partition,max_delays_ns,12.7956
+tag_partition,hold_slack_ns,0.006752
+tag_partition,max_delays_ns,12.9352
 tag_partition,period_ns,1
-tag_partition,power_mw,43.0183
-tag_partition,setup_slack_ns,-0.006551
-tag_partition,synth_cells,46528
+tag_partition,power_mw,43.0612
+tag_partition,setup_slack_ns,0.005136
+tag_partition,synth_cells,46402
 tag_partition,timed_endpoints,74405
-tag_partition,wire_length_um,532710
+tag_partition,wire_length_um,526412
