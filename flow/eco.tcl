@@ -176,28 +176,12 @@ foreach round $rounds {
     }
     puts "clock leaves: [llength $slow_clocks] nets over $clock_slew_bound ps split behind $leaf_buffers buffers"
 
-    # The repair's estimate for the nets it changes
-    # Unchanged nets keep their extracted parasitics; a net that the repair changes loses
-    # them. With no estimate source set, repair_design estimated none for such nets
-    # (EST-0027, wire load models, which the kit does not have): in round 2 on the
-    # partition it put a buffer on a 27-load net, which then looked free, and the path
-    # through it read +5.2 ps to the repair and -12.9 ps once routed and extracted. The
-    # changed nets are now estimated from placement (Steiner trees on the layers' RC).
-    # repair_timing would take the routed source on a routed design and estimate from the
-    # global router's incremental routes, with which repair_design stopped on a probe of
-    # that round's database (RSZ-0074, a route that reached 1 of its net's 2 pins), so
-    # the placement source is held for the timing repair too.
-    est::set_parasitics_src placement
-    rename ::design_is_routed ::eco_design_is_routed
-    proc ::design_is_routed {} { return 0 }
     unset_case_analysis [get_ports test_mode]
     repair_design -slew_margin 10 -cap_margin 10
     set_case_analysis 0 [get_ports test_mode]
     repair_timing -setup -setup_margin 5 -max_passes 50
     repair_timing -hold -hold_margin 5 -max_buffer_percent 2
     repair_hold_leftovers $round 5 5
-    rename ::design_is_routed {}
-    rename ::eco_design_is_routed ::design_is_routed
     # Only new and resized cells are legalized. With every cell free, legalization moved
     # 82 cells of the partition, and detailed routing then stopped on a moved flop's scan
     # enable pin, which had no access point left (DRT-1231). A cell that only changed
