@@ -286,3 +286,52 @@ build folder and the run's log, before its verdict and its remaining items
 (slack, electrical, clocks, drc, gatesim, mutants and the rest) were read. The
 top's ECO on these views and the top's sign-off were lost the same way. Both
 levels are built again from a clean checkout in the next run.
+
+Rebuilt from a clean checkout on the new machine
+------------------------------------------------
+
+``make signoff RECORD=1`` (partition at 10 threads, the top's routing beside it
+at 4) ran on a clean clone of commit 099c6cf with an empty build folder, from
+11:25 on 2026-12-22. Stage wall times, from ``scripts/stage_times.py``:
+
+==============  =============  ============
+Stage           tag_partition  hbm_tag_ctrl
+==============  =============  ============
+synthesis       0.6 min        0.2 min
+floorplan       0.2 min        0.1 min
+power grid      0.6 min        2.0 min
+placement       7.1 min        2.7 min
+clock tree      5.8 min        2.1 min
+global route    12.9 min       3.1 min
+detailed route  33.6 min       44.3 min
+==============  =============  ============
+
+This machine routed the partition in a third of the time of the earlier one
+(33.6 against 99.1 minutes). The results repeat the earlier closure run's at the
+same thread counts: the partition at global route +14.7 ps / -1.5 ps hold, 57%,
+worst register clock pin slew 79.1 ps at ``u_core.u_poison_table.u_macro/rclk``;
+routed with 0 violations, 526,024 um, 22.7 GB peak; the top at global route
++20.7 ps / +10.2 ps hold, routed with 0 violations. Extracted before the ECO,
+the partition read -36.2 ps setup and -10.0 ps hold, 3 slew or capacitance
+violations and 3 clock nets over 55 ps, the same as before.
+
+The ECO of commit 7ad3b91 (changed nets estimated from placement) then failed.
+Its first round repaired to a predicted +5.0 ps with 46 resizes (16 up, 30
+threshold-voltage swaps), 2 buffers for slew and one delay cell, and read -36.9
+ps setup and +6.9 ps hold once routed and extracted: with the placement source
+set, every net that a resized cell drives or loads is estimated by Steiner
+trees instead of its extracted parasitics, which is optimistic, so the repair
+chose sizes against wires that were not there. Its second round stopped inside
+``repair_timing`` on GRT-0703 (no routing segment at a pin position), at 12:46,
+and the run ended there (the top's ECO, both final stages, the views and both
+sign-off runs did not run). 81e62b6's ECO, without the placement source, had
+read -14.4 ps after its first round on the same routed database. Commit 2778312
+reverts 7ad3b91, and the ECO stage was started again on the same routed
+database at 10 threads.
+
+With the revert, the first round read -14.4 ps setup and +5.6 ps hold after its
+routing, as 81e62b6's first round had (-14.4 ps, +6.7 ps).
+
+``.ci/run`` on a clean clone of 099c6cf (empty ``HOME``, its own build folder)
+passed in 11.6 minutes, beside the flow's synthesis and placement. Commit
+2778312 changes only ``flow/eco.tcl``, which that run does not use.

@@ -205,6 +205,7 @@ Records:
 * ``closure-run.rst``: the causes of the full run's misses, found on its
   databases (the partition's grid at the table SRAMs, the SRAM straps at the
   bank edges, the ECO's DRT-1231 stop, flat timing's budget reference), their
-  fixes, and the partition rebuilt on them.
+  fixes, the partition rebuilt on them, its ECO, and both levels rebuilt
+  from a clean checkout on a new machine to routing.
 * ``signoff.csv``: sign-off's figures of the recorded runs (written by
   ``signoff run --record``).
