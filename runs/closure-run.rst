@@ -335,3 +335,10 @@ routing, as 81e62b6's first round had (-14.4 ps, +6.7 ps).
 ``.ci/run`` on a clean clone of 099c6cf (empty ``HOME``, its own build folder)
 passed in 11.6 minutes, beside the flow's synthesis and placement. Commit
 2778312 changes only ``flow/eco.tcl``, which that run does not use.
+The second round read -12.9 ps / +6.8 ps and the third +5.2 ps / +6.8 ps, with 1
+slew or capacitance violation and 2 clock nets over 55 ps left, as in the
+earlier run of 81e62b6's ECO: the three rounds took 58.7 minutes at 10 threads
+(15:29 to 16:28). The final stage (1.6 min), the GDS (0.1 min) and the
+partition's views (2.1 min, one corner per session) followed; the partition's
+sign-off (6 jobs) and the top's ECO (8 threads) were then started side by side
+at 16:32.
