@@ -57,8 +57,13 @@ the ECO's routing stopped on wire stubs that the router's own workers had left
 on gcell lines over pins, which forced the full reroute; and flat timing took the
 port budgets' reference register over the partitions' registers, which the
 top's sign-off cannot see. The partition was rebuilt from synthesis on those
-fixes and the current RTL; its results, so far, are in that record. Neither level
-has been through `signoff run` on them yet.
+fixes and the current RTL, and on a new machine both levels were built again
+from a clean checkout (commit 099c6cf, with the partition's ECO of 2778312):
+the partition's ECO reached +5.2 ps setup and +6.8 ps hold on its extracted
+layout in three rounds, and both levels routed with 0 violations; those
+figures, the stage wall times and what the sign-off runs of that build gave
+before this record was written are in the same record. Neither level has
+passed `signoff run` on them.
 
 ## Targets and results
 
