@@ -342,3 +342,18 @@ earlier run of 81e62b6's ECO: the three rounds took 58.7 minutes at 10 threads
 partition's views (2.1 min, one corner per session) followed; the partition's
 sign-off (6 jobs) and the top's ECO (8 threads) were then started side by side
 at 16:32.
+
+The partition's sign-off on that database (``make signoff-partition RECORD=1``,
+6 jobs, 16:32 to about 16:55) gave SIGNOFF FAIL with 23 items passed. Slack and
+ir failed only on their pending rows, which nothing fails under any more: setup
++5.1 ps and hold +26.9 ps at SS in func, hold +6.8 ps at FF, and a static drop of
+0.33% (2.32 mV) against the 0.5% share, on the grid of the closure run's fixes.
+Two items failed on the design: electrical, 1 pin over the 0.32 ns slew limit in
+every mode (``place7491/A``, 0.4031 ns at SS), the one slew violation that the
+ECO's rounds left; and clocks, port register skew 0.12675 ns at SS against 0.05
+ns (``u_tracker.entry[1297]`` at 0.5444 ns against a mean of 0.4176 ns, 41 of
+449 port registers over at SS). drc, gatesim, mutants, equiv, lvs, crossings,
+power, routing and the rest passed. Their causes were not read before this
+record; both stand in the pending list. The top's ECO was still in its first
+round (-74.1 ps setup, -2.1 ps hold, 41 slew or capacitance violations before
+it) when this record was written, and the top's sign-off was not run.
