@@ -62,8 +62,12 @@ from a clean checkout (commit 099c6cf, with the partition's ECO of 2778312):
 the partition's ECO reached +5.2 ps setup and +6.8 ps hold on its extracted
 layout in three rounds, and both levels routed with 0 violations; those
 figures, the stage wall times and what the sign-off runs of that build gave
-before this record was written are in the same record. Neither level has
-passed `signoff run` on them.
+before this record was written are in the same record. The partition's
+sign-off on that build passed slack (+5.1 ps setup, +6.8 ps hold) and its static
+drop (0.33% against 0.5%), drc and gatesim, and failed on one pin's slew
+(0.403 ns against 0.32) and on port register clock skew (0.127 ns against 0.05);
+the top's ECO and sign-off did not run on it. Neither level has passed
+`signoff run`.
 
 ## Targets and results
 
