@@ -357,3 +357,13 @@ power, routing and the rest passed. Their causes were not read before this
 record; both stand in the pending list. The top's ECO was still in its first
 round (-74.1 ps setup, -2.1 ps hold, 41 slew or capacitance violations before
 it) when this record was written, and the top's sign-off was not run.
+
+The top's ECO, on the partition's new views, was stopped in its second round at
+17:06 so that no run outlived the session. Its first round read +6.0 ps setup
+and +7.8 ps hold after its routing, with 4 slew or capacitance violations and 1
+clock net over 55 ps, in the round's own session; the second round's session,
+reading the same work database afresh, began at -199.1 ps setup and 6 slew or
+capacitance violations. That 205 ps gap between two readings of one database
+is not explained yet: the next step is to compare the worst path of both
+readings (its parasitics and the partition view's arcs) before any further
+top ECO run.
