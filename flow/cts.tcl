@@ -168,13 +168,21 @@ trim_register_chain
 
 read_constraints
 
+# Port registers near the mean clock arrival (flow/port_balance.tcl)
+if {$design eq "tag_partition"} {
+    source flow/port_balance.tcl
+    estimate_parasitics -placement
+    balance_port_registers 20.0 10.0 30.0
+    estimate_parasitics -placement
+}
+
 # Scan chains in clock tree order
 # The partition's chains are stitched again along its tree, before hold repair. The
 # top's own chains keep their order by location: its tree spans 642 um, and chain ends
 # anywhere on it would leave long links to its scan ports on the west edge.
 if {$design eq "tag_partition"} {
     source flow/scan.tcl
-    scan_restitch [dict get $scan_chains $design]
+    scan_restitch [dict get $scan_chains $design] [mean_clock_arrival clk slow] 20.0
 }
 
 # Test nets as trees
@@ -262,6 +270,9 @@ report_stage 5_cts
 report_units $report_dir/5_cts_units.rpt
 report_clock_skew > $report_dir/5_cts_skew.rpt
 report_clock_latency >> $report_dir/5_cts_skew.rpt
+if {$design eq "tag_partition"} {
+    report_port_registers $report_dir/5_cts_port_registers.rpt
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns

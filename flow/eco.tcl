@@ -17,7 +17,9 @@ set done_marker $stage_dir/7_eco.done
 set work_db $stage_dir/7_eco_work.odb
 
 set ::clock_tree_built 1
-load_stage [expr {$eco_round == 1 ? "$stage_dir/7_route.odb" : $work_db}]
+set source_db [expr {$eco_round == 1 ? "$stage_dir/7_route.odb" : $work_db}]
+read_timing_views
+read_db $source_db
 set_dont_use $dont_use_placed_cells
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 set top_layer [top_routing_layer]
@@ -26,7 +28,7 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 # Extraction drops the router's patches from the database it runs on, and an ECO routed
 # on such a database left 3,701 nets broken (checkConnectivity) and crashed. Parasitics
 # are therefore extracted in a session of their own, from the database file.
-proc extract_routed {odb spef} {
+proc extract_to_file {odb spef} {
     global platform_dir stage_dir
     set script $stage_dir/7_eco_extract.tcl
     set file [open $script w]
@@ -36,6 +38,10 @@ proc extract_routed {odb spef} {
     puts $file "write_spef $spef"
     close $file
     exec openroad -exit -no_init -log $stage_dir/logs/7_eco_extract.log $script
+}
+
+proc extract_routed {odb spef} {
+    extract_to_file $odb $spef
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
     }
@@ -58,6 +64,8 @@ proc electrical_violations {} {
 # higher, so the bound here leaves a margin.
 source flow/load_groups.tcl
 source flow/eco_hold.tcl
+source flow/eco_electrical.tcl
+source flow/port_balance.tcl
 set clock_slew_bound 55.0
 
 # A master's footprint: its name without the threshold-voltage flavour. The kit's three
@@ -85,16 +93,23 @@ proc net_signatures {} {
     return $signatures
 }
 
+# The constraints are read once the extracted parasitics are: the port budgets count from
+# the register whose clock arrival lies nearest the mean when the constraints are read,
+# and read on a database without parasitics that choice is arbitrary. The top's second
+# round read -199.1 ps setup on the very database and parasitics that its first round had
+# read at +6.0 ps after routing; both had read the constraints before any parasitics, on
+# the database before and after the first round's repair, which fits a different
+# register chosen each time (not confirmed on those databases, which are gone).
 if {$eco_round == 1} {
     file copy -force $stage_dir/7_route.odb $work_db
     # The copy keeps the routed database's date, which make would take for out of date.
     file mtime $work_db [clock seconds]
-    extract_routed $stage_dir/7_route.odb $stage_dir/7_eco_routed.spef
-} else {
-    foreach corner {slow fast} {
-        read_spef -corner $corner $stage_dir/7_eco_routed.spef
-    }
+    extract_to_file $stage_dir/7_route.odb $stage_dir/7_eco_routed.spef
 }
+foreach corner {slow fast} {
+    read_spef -corner $corner $stage_dir/7_eco_routed.spef
+}
+read_constraints
 set slow_clocks [slow_clock_nets $clock_slew_bound]
 puts [format "before round %d: worst setup %.1f ps, worst hold %.1f ps, %d slew or capacitance violations, %d clock nets over %.0f ps" \
           $eco_round [sta::worst_slack -max] [sta::worst_slack -min] [electrical_violations] [llength $slow_clocks] $clock_slew_bound]
@@ -166,9 +181,24 @@ foreach round $rounds {
     # the first pass's final partition, 10% took in 171 pins where 20% took in 400.
     # Repair leaves clock nets alone. Each leaf net over the bound has its loads split
     # into groups within 15 um, each behind a buffer at its centre.
+    # Port registers stay on the leaf net itself, behind no further stage, since sign-off
+    # holds them within 50 ps of the mean clock arrival (flow/port_balance.tcl).
     set leaf_buffers 0
+    set port_insts {}
+    if {[llength $slow_clocks] > 0} {
+        foreach inst [dict keys [port_registers]] {
+            dict set port_insts $inst 1
+        }
+    }
     foreach net $slow_clocks {
         lassign [clock_net_loads $net] driver loads registers
+        set kept {}
+        foreach load $loads {
+            if {![dict exists $port_insts [[lindex $load 0] getInst]]} {
+                lappend kept $load
+            }
+        }
+        set loads $kept
         if {[llength $loads] > 1} {
             set groups [split_loads $loads [llength $loads] [expr {15 * [[ord::get_db_block] getDbUnitsPerMicron]}]]
             incr leaf_buffers [buffer_groups $groups BUFx4_ASAP7_75t_$primary_vt eco${round}_clkleaf $leaf_buffers 1]
@@ -178,6 +208,7 @@ foreach round $rounds {
 
     unset_case_analysis [get_ports test_mode]
     repair_design -slew_margin 10 -cap_margin 10
+    repair_electrical_leftovers $round 0.05
     set_case_analysis 0 [get_ports test_mode]
     repair_timing -setup -setup_margin 5 -max_passes 50
     repair_timing -hold -hold_margin 5 -max_buffer_percent 2

@@ -400,7 +400,9 @@ proc scan_tail_pin {index} {
     error "scan: no scan output in front of scan_out\[$index\]"
 }
 
-proc scan_restitch {chain_plan} {
+# With ends_mean given, the chain ends are chosen near the mean clock arrival by
+# scan_ends_near_mean (flow/port_balance.tcl).
+proc scan_restitch {chain_plan {ends_mean ""} {ends_bound 20.0}} {
     set block [ord::get_db_block]
     set arrival {}
     foreach pin [all_registers -clock_pins] {
@@ -432,6 +434,9 @@ proc scan_restitch {chain_plan} {
             [$inst findITerm SI] disconnect
         }
         set count [llength $order]
+        if {$ends_mean ne ""} {
+            set order [scan_ends_near_mean $order $chains $arrival $ends_mean $ends_bound]
+        }
         for {set chain 0} {$chain < $chains} {incr chain} {
             set index [expr {$first + $chain}]
             lassign [lrange $ends [expr {2 * $chain}] [expr {2 * $chain + 1}]] previous tail
