@@ -172,7 +172,7 @@ read_constraints
 if {$design eq "tag_partition"} {
     source flow/port_balance.tcl
     estimate_parasitics -placement
-    balance_port_registers 20.0 10.0 30.0
+    balance_port_registers 20.0 10.0 20.0
     estimate_parasitics -placement
 }
 

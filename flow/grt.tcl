@@ -82,9 +82,15 @@ if {$design eq "hbm_tag_ctrl"} {
 # The nets that a round resizes or buffers are routed again when it ends, and some of
 # them come back with a detour round a macro that the round did not see: in the
 # partition a 27 um net beside a tag bank came back 100 um long, and a path repaired
-# to +5 ps read -171 ps. The second round repairs on those routes.
-foreach round {1 2} {
+# to +5 ps read -171 ps. The second round repairs on those routes, and a third runs
+# where the second still leaves a miss: a partition rebuild whose tree stage moved 33
+# port registers' clock pins read -59.8 ps after its second round (a path from the row
+# write's gated tree into the T2 stage's, launched 136 ps after its capture).
+foreach round {1 2 3} {
     estimate_parasitics -global_routing
+    if {$round == 3 && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
+        break
+    }
     global_route -start_incremental
     puts "repair round $round"
     report_worst_slack -max

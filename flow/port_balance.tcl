@@ -123,7 +123,7 @@ proc clock_pin_of {inst} {
     return "NULL"
 }
 
-proc balance_port_registers {bound window reach {max_loads 24}} {
+proc balance_port_registers {bound window reach {max_loads 20}} {
     global clock_source_memo
     array unset clock_source_memo
     set block [ord::get_db_block]
@@ -136,16 +136,22 @@ proc balance_port_registers {bound window reach {max_loads 24}} {
         if {[$net getSigType] ne "CLOCK"} {
             continue
         }
+        # A net that clocks an SRAM is left out: hung beside the SRAM's clock pin, a
+        # register 24 um away read 114 ps of clock slew at global route.
         set driver ""
         set loads 0
+        set macro 0
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver [$iterm getInst]
             } else {
                 incr loads
+                if {[[[$iterm getInst] getMaster] isBlock]} {
+                    set macro 1
+                }
             }
         }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        if {$driver eq "" || $macro || ![string match BUF* [[$driver getMaster] getName]]} {
             continue
         }
         set source [clock_source_of $net]
