@@ -118,6 +118,53 @@ foreach {iterm root} $sram_clocks {
         [$buffer getName] [$nearest getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]
 }
 
+# Clock gates beside their gated trees' roots
+# The builder places a gated tree's first buffer at the centre of its sinks, while the
+# clock gate (ICGx1) stays where placement put it, beside its enable logic. In a
+# partition rebuild the row writer's history gate stood east of a bank SRAM, 23 um from
+# its root buffer and from the leaf that clocks it, both west of the SRAM; the global
+# route read the gate's output net at 28 fF with 0.45 ns of slew, and its registers were
+# clocked about 300 ps after the rest (late arrivals at the slow corner), which cost
+# -64 ps of setup at global route. A gate more than 8 um from its tree's root buffer
+# (the tree's dummy loads aside) is moved beside the root, and its enable, a data net
+# that timing repair sees, takes the longer wire.
+proc gates_beside_roots {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set moved_roots 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal] && ![string match clkload* [[$iterm getInst] getName]]} {
+                lappend loads [$iterm getInst]
+            }
+        }
+        if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+            continue
+        }
+        set root [lindex $loads 0]
+        lassign [$inst getLocation] gate_x gate_y
+        lassign [$root getLocation] root_x root_y
+        set distance [expr {(abs($gate_x - $root_x) + abs($gate_y - $root_y)) / double($dbu)}]
+        if {$distance > 8.0} {
+            $inst setLocation $root_x $root_y
+            $inst setPlacementStatus PLACED
+            puts [format "clock gate %s moved beside its tree's root %s, %.1f um" [$inst getName] [$root getName] $distance]
+            incr moved_roots
+        }
+    }
+    puts "clock gates moved beside their trees' roots: $moved_roots"
+}
+gates_beside_roots
+detailed_placement
+
 # Constraints again, with port budgets from the tree's mean arrival
 set ::clock_tree_built 1
 read_constraints
@@ -259,6 +306,11 @@ foreach inst [$block getInsts] {
     }
 }
 puts "hold cells in the design: $hold_cells"
+# Legalization can push a root buffer out of a crowded channel: the history gate's root
+# stood within 8 um of it between two bank SRAMs after the tree, and 23 um from it on
+# the far side of one at the end of the stage. The gates are checked again once every
+# cell has its place.
+gates_beside_roots
 detailed_placement
 optimize_mirroring
 check_placement -verbose
