@@ -68,6 +68,86 @@ source flow/eco_electrical.tcl
 source flow/port_balance.tcl
 set clock_slew_bound 55.0
 
+# Port registers far from the mean clock arrival, hung on a nearby leaf near it: the move
+# half of balance_port_registers, without its buffers, whose names the tree stage took
+proc eco_port_moves {bound window reach {max_loads 20}} {
+    global clock_source_memo
+    array unset clock_source_memo
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set mean [mean_clock_arrival clk slow]
+    set leaves {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        set loads 0
+        set macro 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
+                if {[[[$iterm getInst] getMaster] isBlock]} {
+                    set macro 1
+                }
+            }
+        }
+        if {$driver eq "" || $macro || ![string match BUF* [[$driver getMaster] getName]]} {
+            continue
+        }
+        set source [clock_source_of $net]
+        if {$source ne ""} {
+            lassign [$driver getLocation] x y
+            lappend leaves [list $net $source [slow_arrival [sta::find_pin "[$driver getName]/Y"]] $x $y $loads]
+        }
+    }
+    set moved 0
+    set kept 0
+    dict for {inst ports} [port_registers] {
+        set iterm [clock_pin_of $inst]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set name "[$inst getName]/[[$iterm getMTerm] getName]"
+        set offset [expr {[slow_arrival [sta::find_pin $name]] - $mean}]
+        if {abs($offset) <= $bound} {
+            continue
+        }
+        set source [clock_source_of [$iterm getNet]]
+        lassign [$inst getLocation] inst_x inst_y
+        set best ""
+        set best_distance 0
+        foreach leaf $leaves {
+            lassign $leaf net leaf_source arrival x y loads
+            set distance [expr {(abs($x - $inst_x) + abs($y - $inst_y)) / double($dbu)}]
+            if {$leaf_source ne $source || $net eq [$iterm getNet] || $loads >= $max_loads
+                    || abs($arrival - $mean) > $window || $distance > $reach} {
+                continue
+            }
+            if {$best eq "" || $distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            puts [format "ECO port register %s at %+.1f ps from the mean stays: no leaf in reach" $name $offset]
+            incr kept
+            continue
+        }
+        set old [[$iterm getNet] getName]
+        $iterm disconnect
+        $iterm connect [lindex $best 0]
+        lset leaves [lsearch -exact -index 0 $leaves [lindex $best 0]] 5 [expr {[lindex $best 5] + 1}]
+        puts [format "ECO port register %s at %+.1f ps from the mean moved from %s to %s (driver at %+.1f ps, %.1f um away)" \
+                  $name $offset $old [[lindex $best 0] getName] [expr {[lindex $best 2] - $mean}] $best_distance]
+        incr moved
+    }
+    puts [format "ECO port registers: %d moved, %d further than %.0f ps from the mean of %.1f ps stay" $moved $kept $bound $mean]
+    return $moved
+}
+
 # A master's footprint: its name without the threshold-voltage flavour. The kit's three
 # flavours of a cell differ only in the implant layer of their obstructions, so a
 # repair that swaps a cell's flavour leaves its pins and its wires where they were,
@@ -205,6 +285,14 @@ foreach round $rounds {
         }
     }
     puts "clock leaves: [llength $slow_clocks] nets over $clock_slew_bound ps split behind $leaf_buffers buffers"
+
+    # Port registers more than 35 ps from the mean clock arrival on the extracted
+    # parasitics move to a nearby leaf of the same clock source near the mean, as the tree
+    # stage does (flow/port_balance.tcl); the tree stage of the partition's last rebuild
+    # left two of them at +41 and +43 ps, and routing spreads the arrivals further.
+    if {$design eq "tag_partition" && [catch {eco_port_moves 35.0 10.0 20.0} message]} {
+        puts "ECO port registers: the moves stopped on an error, the repair goes on: $message"
+    }
 
     unset_case_analysis [get_ports test_mode]
     repair_design -slew_margin 10 -cap_margin 10
