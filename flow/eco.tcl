@@ -70,7 +70,7 @@ set clock_slew_bound 55.0
 
 # Port registers far from the mean clock arrival, hung on a nearby leaf near it: the move
 # half of balance_port_registers, without its buffers, whose names the tree stage took
-proc eco_port_moves {bound window reach {max_loads 20}} {
+proc eco_port_moves {bound window reach skip {max_loads 20}} {
     global clock_source_memo
     array unset clock_source_memo
     set block [ord::get_db_block]
@@ -94,7 +94,11 @@ proc eco_port_moves {bound window reach {max_loads 20}} {
                 }
             }
         }
-        if {$driver eq "" || $macro || ![string match BUF* [[$driver getMaster] getName]]} {
+        # A leaf that this round has just split has no extracted parasitics yet, and
+        # reads too early: registers hung on such leaves in the partition's first two
+        # rounds read +36 to +68 ps once routed.
+        if {$driver eq "" || $macro || ![string match BUF* [[$driver getMaster] getName]]
+                || [string match $skip [$driver getName]]} {
             continue
         }
         set source [clock_source_of $net]
@@ -286,11 +290,11 @@ foreach round $rounds {
     }
     puts "clock leaves: [llength $slow_clocks] nets over $clock_slew_bound ps split behind $leaf_buffers buffers"
 
-    # Port registers more than 35 ps from the mean clock arrival on the extracted
+    # Port registers more than 40 ps from the mean clock arrival on the extracted
     # parasitics move to a nearby leaf of the same clock source near the mean, as the tree
     # stage does (flow/port_balance.tcl); the tree stage of the partition's last rebuild
     # left two of them at +41 and +43 ps, and routing spreads the arrivals further.
-    if {$design eq "tag_partition" && [catch {eco_port_moves 35.0 10.0 20.0} message]} {
+    if {$design eq "tag_partition" && [catch {eco_port_moves 40.0 10.0 20.0 eco${round}_*} message]} {
         puts "ECO port registers: the moves stopped on an error, the repair goes on: $message"
     }
 
