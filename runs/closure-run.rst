@@ -367,3 +367,135 @@ capacitance violations. That 205 ps gap between two readings of one database
 is not explained yet: the next step is to compare the worst path of both
 readings (its parasitics and the partition view's arcs) before any further
 top ECO run.
+
+Port registers, clock gates and the ECO's reading
+-------------------------------------------------
+
+The machine was replaced again before the next run, and its build folder was
+empty. The partition was built again from synthesis on this machine, and the
+causes of the two items that its last sign-off failed were read on its tree
+stage's database before routing.
+
+Port register clock skew. Sign-off holds each register on a port path within
+50 ps of the mean clock arrival at every corner, reading each arrival midway
+between its early and late latency. A probe that lists the partition's port
+registers through the netlist (448, against sign-off's 449) read them on the
+tree stage's database of the unchanged flow: those behind the leaf split's
+buffers (``clkleaf_*``, one stage more than the rest of their leaf) came about
+45 ps later than the rest, and the worst was ``u_tracker.entry[1297]``, the head
+of scan chain 0, which the clock-tree order of the chains makes the latest scan
+flop of the partition. ``flow/port_balance.tcl`` (commits 1227c3a, 425cc7d) now
+runs in the tree stage: each port register more than 20 ps from the mean is hung
+on a leaf of the same clock source (the clock port, or the same clock gate)
+within 20 um whose arrival lies within 10 ps of the mean, leaving out nets that
+clock an SRAM (one register hung beside the poison table's clock pin read 114 ps
+of clock slew at global route), or else on a buffer of its own fed from its
+leaf's input; a chain end more than 20 ps from the mean trades places with the
+nearest flop within 10 ps of it. A first version measured late arrivals only,
+about 20 ps later than sign-off's midpoint at the mean, and moved registers that
+needed no move; it was replaced before routing. The ECO keeps port registers
+out of its leaf splits and, in each round, moves a port register more than 35 ps
+off to a nearby leaf near the mean on the extracted parasitics (22552cb).
+
+Clock gates. The next global route read -59.8 ps, and then -64.4 ps once the
+port moves kept clear of the SRAM nets, on paths launched from the row writer's
+gated trees. The history gate stood east of a bank SRAM, 23 um from its tree's
+root buffer and from the leaf that clocks it, both west of it; global routing
+read the gate's output at 28 fF and 0.45 ns of slew, and its registers' late
+arrival was about 300 ps after the rest. The tree stage now moves each clock
+gate more than 8 um from its tree's root beside the root, right after the tree
+and again at the end of the stage, where legalization had pushed that root out of
+the channel between the two banks (88a4358). Global routing also repairs a
+third round while a miss remains.
+
+The slew pin. The one pin that the last ECO left over the slew limit
+(``place7491/A``) sat on a data net that ``repair_design`` did not see over
+its limit: it repairs on its own wire estimates, while the ECO reads the
+extracted parasitics. Each cell input still over its slew limit on the
+extracted parasitics now gets a buffer halfway from its driver
+(``flow/eco_electrical.tcl``); the probe of the handler on the placed database
+with a 150 ps limit set found and buffered three such pins.
+
+The top's reading gap. The port budgets count from the register whose clock
+arrival lies nearest the mean when the constraints are read, and the ECO read
+its constraints before any parasitics. Both readings of the top's work
+database had chosen their reference register that way, on the database before
+and after the first round's repair, which fits the 205 ps gap; this was not
+confirmed on those databases, which were gone with the machine. The ECO now
+reads the extracted parasitics first and the constraints after them, as
+sign-off reads them.
+
+The partition rebuilt on these fixes (commit 88a4358 to routing, this machine,
+10 threads; the top to routing beside it at 4 threads on the early views):
+
+==============  =============  ============
+Stage           tag_partition  hbm_tag_ctrl
+==============  =============  ============
+placement       6.0 min        2.6 min
+clock tree      6.4 min        2.8 min
+global route    18.7 min       4.9 min
+detailed route  34 min         47 min
+==============  =============  ============
+
+The tree stage moved one clock gate beside its root at each of its two checks
+(the verdict's, 8.6 um, and the history gate, 23.2 um, which legalization had
+separated from its root again), and left every clock gate within 8 um of its
+root. Of the 52 port registers more than 20 ps from the mean, it moved 30 to
+other leaves and hung 21 of the rest on 9 buffers of their own; it traded seven
+chain ends, and its report read the port registers from -17.5 to +42.8 ps of the
+mean at the slow corner. Global routing needed its
+third round: -79.6 ps after the second, +20.0 ps setup and +10.0 ps hold after
+the third, 58% utilization, with 16 register clock pins over 55 ps (worst
+138.5 ps at ``u_core.u_lookup.wr_state[181]``). Detailed routing left 0
+violations (526,188 um); the top routed with 0 violations too (+12.3 ps and
++6.7 ps at its global route).
+
+The ECO on that database (commit 22552cb) read -35.2 ps setup, -5.2 ps hold and
+2 slew violations before its first round. The two slew pins were clock pins this
+time, the inputs of two branch buffers of the tracker's entry 61 gated tree,
+31.7 um from their root (334.2 and 314.9 ps against 320), which the new
+handler buffered; no slew or capacitance violation was left after the round.
+Its first round read +0.7 ps setup and -16.7 ps hold, its second +5.8 ps and
+-7.4 ps.
+
+The port registers did not follow the tree stage's reading once routed. On
+the extracted parasitics the mean rose from 376.9 to 413.5 ps, while most port
+registers, on the ungated register tree, stayed where they were and read -42 to
+-47 ps; 181 were more than 35 ps off before the first round. The ECO's moves
+then made it worse: both rounds hung registers on leaves that the round had just
+split, which had no extracted parasitics yet and read near the mean, and
+routed they read +36 to +68 ps, seven of them about +120 ps. Commit 6bc0cf3
+leaves such leaves out. The second round's session then ended on an error after
+writing its work database: flow/eco.tcl had been edited while that session was
+running it, and the error named line 502 of a file that had 501 lines when the
+session started, which fits OpenROAD reading a script as it runs it. The third round was
+started by hand on the second round's database, on commit 6bc0cf3's ECO; it
+found no leaf within 10 ps of the mean in reach for any of the 82 port registers
+more than 40 ps off (the worst +121.6 ps at ``ddr_wbc_addr_q[27]``), and moved
+none. This database is therefore not a rebuild of any one commit: rounds 1 and
+2 ran 22552cb's ECO, round 3 6bc0cf3's.
+
+What this shows for the next run: the register tree is balanced against the
+gated trees on placement estimates (``trim_register_chain`` in the tree stage),
+and routing adds about 40 ps more to the gated trees than to the register tree,
+so that the port registers, nearly all on the register tree, end about 45 ps
+before the mean. Balancing the register tree on global-route parasitics, as the
+top already does, and treating the gated trees' long branch nets (the entry 61
+tree's 31.7 um nets) at the tree stage, are the next steps; moving single
+registers in the ECO does not reach a mean that moves by 37 ps.
+
+The third round read -4.1 ps setup and -6.3 ps hold after its routing, with no
+slew or capacitance violation; the final stage, the GDS and the partition's
+views followed on the make targets, and ``signoff run signoff/tag_partition.toml
+-j 8`` (not recorded into ``runs/signoff.csv``, since the database is not one
+commit's rebuild) ran from 22:35 to 22:50: SIGNOFF FAIL, 26 items passed, among
+them drc, lvs, equiv, gatesim (24 of 24), mutants, ir, power, routing and
+crossings. Electrical now passes in every mode: the row for its one slew pin
+failed only as a pending row with nothing under it, and was removed. Slack
+failed on -4.1 ps setup (1 endpoint, into ``pch0_cmd_addr[24]``, a port
+register the ECO moved) and -6.3 ps hold at FF (12 endpoints). Clocks stayed
+open: port register skew 0.13252 ns at SS (``ddr_wbc_addr_q[3]`` at 0.5462 ns
+against a mean of 0.4136 ns, 40 of 448 over), 0.0844 ns at TT and 0.0573 ns at
+FF, and clock pin slew 61.0 ps at TT on 8 pins (``ddr_wbc_addr_q[4]``), both
+from the ECO's moves. ``signoff/pending`` holds both with these figures. The
+top's ECO, final stage and sign-off did not run on this build.

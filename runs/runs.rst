@@ -205,7 +205,9 @@ Records:
 * ``closure-run.rst``: the causes of the full run's misses, found on its
   databases (the partition's grid at the table SRAMs, the SRAM straps at the
   bank edges, the ECO's DRT-1231 stop, flat timing's budget reference), their
-  fixes, the partition rebuilt on them, its ECO, and both levels rebuilt
-  from a clean checkout on a new machine to routing.
+  fixes, the partition rebuilt on them, its ECO, both levels rebuilt
+  from a clean checkout on a new machine to routing, and the partition rebuilt
+  again with port register balancing, clock gates beside their trees' roots
+  and the ECO's leftover slew repair.
 * ``signoff.csv``: sign-off's figures of the recorded runs (written by
   ``signoff run --record``).

@@ -66,8 +66,22 @@ before this record was written are in the same record. The partition's
 sign-off on that build passed slack (+5.1 ps setup, +6.8 ps hold) and its static
 drop (0.33% against 0.5%), drc and gatesim, and failed on one pin's slew
 (0.403 ns against 0.32) and on port register clock skew (0.127 ns against 0.05);
-the top's ECO and sign-off did not run on it. Neither level has passed
-`signoff run`.
+the top's ECO and sign-off did not run on it.
+
+On a further new machine the partition was rebuilt with flow fixes for those
+two items and for the top's unexplained reading gap: port registers hung near
+the mean clock arrival at the tree stage, clock gates moved beside their gated
+trees' roots, and an ECO that buffers leftover slew pins on the extracted
+parasitics and reads its constraints after them (same record, section "Port
+registers, clock gates and the ECO's reading"). The partition's sign-off on that
+build passed electrical (the slew pin was gone after the ECO's first round), drc,
+gatesim and 23 other items, and failed slack (-4.1 ps setup, -6.3 ps hold) and
+clocks (port register skew 0.133 ns against 0.05), since the port registers did
+not hold: routing raised the mean
+arrival by 37 ps over the gated trees, and the ECO's own register moves, made on
+leaves without extracted parasitics, left some registers about 120 ps late. That
+database mixes two commits' ECO rounds, and the top reached routing only, on the
+partition's early views. Neither level has passed `signoff run`.
 
 ## Targets and results
 
