@@ -53,18 +53,18 @@ proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# With plan set, nothing is removed: the names of the buffers to cut are returned, so
-# that the caller can measure on global-route parasitics and edit under placement
-# estimates (removed while global-route parasitics were current, buffers left the
-# estimator inconsistent, EST-0104 and GRT-0703). shifts gives, for each partition
-# instance, the delay that padding will add in front of its clock pin.
-proc trim_register_chain {{plan 0} {shifts {}}} {
-    set planned {}
+# Each register tree root (clkbuf_regs_0_*) with the delay chain in front of it, as
+# {root chain step excess}: step is the chain's mean delay per buffer, excess how much
+# later the registers behind the root are clocked, on the mean of the slow corner's late
+# arrivals, than the other sinks of the net in front of the chain. shifts gives, for each
+# partition instance, the delay that padding will add in front of its clock pin.
+proc register_chains {{shifts {}}} {
     set block [ord::get_db_block]
     set register_arrival {}
     foreach pin [all_registers -clock_pins] {
         dict set register_arrival [sta::sta_to_db_pin $pin] [get_property $pin arrival_max_rise]
     }
+    set chains {}
     foreach root [$block getInsts] {
         if {![string match clkbuf_regs_0_* [$root getName]]} {
             continue
@@ -85,10 +85,8 @@ proc trim_register_chain {{plan 0} {shifts {}}} {
             set chain [linsert $chain 0 $driver]
             set inst $driver
         }
-        if {[llength $chain] == 0} {
-            continue
-        }
-        set clock_net [[[lindex $chain 0] findITerm A] getNet]
+        set front [expr {[llength $chain] > 0 ? [lindex $chain 0] : $root}]
+        set clock_net [[$front findITerm A] getNet]
         set behind [register_pins_below [[$root findITerm Y] getNet]]
         set later {}
         set behind_set {}
@@ -114,13 +112,31 @@ proc trim_register_chain {{plan 0} {shifts {}}} {
         if {[llength $later] == 0 || [llength $others] == 0} {
             error "balance of [$clock_net getName]: [llength $later] registers behind the chain, [llength $others] other sinks"
         }
-        set chain_in [get_property [get_pins "[[lindex $chain 0] getName]/A"] arrival_max_rise]
-        set chain_out [get_property [get_pins "[[lindex $chain end] getName]/Y"] arrival_max_rise]
-        set step [expr {($chain_out - $chain_in) / [llength $chain]}]
+        if {[llength $chain] > 0} {
+            set chain_in [get_property [get_pins "[[lindex $chain 0] getName]/A"] arrival_max_rise]
+            set chain_out [get_property [get_pins "[[lindex $chain end] getName]/Y"] arrival_max_rise]
+            set step [expr {($chain_out - $chain_in) / [llength $chain]}]
+        } else {
+            set step [buffer_step]
+        }
         set excess [expr {[mean $later] - [mean $others]}]
+        puts [format "balance of %s: %d delay buffers of %.1f ps, registers behind them %.1f ps later than the other %d sinks" \
+            [$clock_net getName] [llength $chain] $step $excess [llength $others]]
+        lappend chains [list $root $chain $step $excess]
+    }
+    return $chains
+}
+
+# With plan set, nothing is removed: the names of the buffers to cut are returned, so
+# that the caller can measure on global-route parasitics and edit under placement
+# estimates (removed while global-route parasitics were current, buffers left the
+# estimator inconsistent, EST-0104 and GRT-0703).
+proc trim_register_chain {{plan 0} {shifts {}}} {
+    set planned {}
+    foreach entry [register_chains $shifts] {
+        lassign $entry root chain step excess
         set cut [expr {min([llength $chain], max(0, round($excess / $step)))}]
-        puts [format "balance of %s: %d delay buffers of %.1f ps, registers behind them %.1f ps later than the other %d sinks; %d removed" \
-            [$clock_net getName] [llength $chain] $step $excess [llength $others] $cut]
+        puts "[$root getName]: $cut delay buffers removed"
         if {$plan} {
             foreach inst [lrange $chain end-[expr {$cut - 1}] end] {
                 if {$cut > 0} {
@@ -145,6 +161,49 @@ proc trim_register_chain {{plan 0} {shifts {}}} {
         }
     }
     return $planned
+}
+
+# The other way: delay buffers to add in front of a register tree root whose registers
+# come out earlier than the other sinks by more than half a buffer. The partition's tree
+# stage balances its register tree on placement estimates, where the gated trees' long
+# branch nets read short: a rebuild's tree stage had the register tree 2 ps ahead of the
+# 9,126 registers behind clock gates, its global route 27 ps ahead and its extraction
+# 35 ps. plan_register_chain_additions measures and returns {root count master}
+# entries; add_register_chain_buffers puts them in, beside the chain's last buffer, under
+# the estimates of the caller's choice.
+proc plan_register_chain_additions {} {
+    set plan {}
+    foreach entry [register_chains] {
+        lassign $entry root chain step excess
+        set count [expr {max(0, round(-$excess / $step))}]
+        set master [expr {[llength $chain] > 0 ? [[[lindex $chain end] getMaster] getName] : [[$root getMaster] getName]}]
+        puts "[$root getName]: $count delay buffers of $master to add"
+        if {$count > 0} {
+            lappend plan [list [$root getName] $count $master]
+        }
+    }
+    return $plan
+}
+
+proc add_register_chain_buffers {plan} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set added 0
+    foreach entry $plan {
+        lassign $entry name count master
+        set root [$block findInst $name]
+        lassign [$root getLocation] x y
+        for {set n 0} {$n < $count} {incr n} {
+            set buffer delaybuf_added_$added
+            insert_buffer -buffer_cell $master -load_pins [get_pins $name/A] \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name $buffer -net_name ${buffer}_net
+            # insert_buffer makes the names unique with a number of its own
+            [[$root findITerm A] getNet] setSigType CLOCK
+            incr added
+        }
+    }
+    return $added
 }
 
 # Partition clock pins at the top

@@ -69,87 +69,12 @@ source flow/port_balance.tcl
 set clock_slew_bound 55.0
 
 # Port registers far from the mean clock arrival, hung on a nearby leaf near it: the move
-# half of balance_port_registers, without its buffers, whose names the tree stage took
+# half of balance_port_registers (flow/port_balance.tcl), without its taps. A leaf that
+# this round has just split (skip) has no extracted parasitics yet and reads too early:
+# registers hung on such leaves in the partition's first two rounds of a rebuild read
+# +36 to +68 ps once routed.
 proc eco_port_moves {bound window reach skip {max_loads 20}} {
-    global clock_source_memo
-    array unset clock_source_memo
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set mean [mean_clock_arrival clk slow]
-    set leaves {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} {
-            continue
-        }
-        set driver ""
-        set loads 0
-        set macro 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            } else {
-                incr loads
-                if {[[[$iterm getInst] getMaster] isBlock]} {
-                    set macro 1
-                }
-            }
-        }
-        # A leaf that this round has just split has no extracted parasitics yet, and
-        # reads too early: registers hung on such leaves in the partition's first two
-        # rounds read +36 to +68 ps once routed.
-        if {$driver eq "" || $macro || ![string match BUF* [[$driver getMaster] getName]]
-                || [string match $skip [$driver getName]]} {
-            continue
-        }
-        set source [clock_source_of $net]
-        if {$source ne ""} {
-            lassign [$driver getLocation] x y
-            lappend leaves [list $net $source [slow_arrival [sta::find_pin "[$driver getName]/Y"]] $x $y $loads]
-        }
-    }
-    set moved 0
-    set kept 0
-    dict for {inst ports} [port_registers] {
-        set iterm [clock_pin_of $inst]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            continue
-        }
-        set name "[$inst getName]/[[$iterm getMTerm] getName]"
-        set offset [expr {[slow_arrival [sta::find_pin $name]] - $mean}]
-        if {abs($offset) <= $bound} {
-            continue
-        }
-        set source [clock_source_of [$iterm getNet]]
-        lassign [$inst getLocation] inst_x inst_y
-        set best ""
-        set best_distance 0
-        foreach leaf $leaves {
-            lassign $leaf net leaf_source arrival x y loads
-            set distance [expr {(abs($x - $inst_x) + abs($y - $inst_y)) / double($dbu)}]
-            if {$leaf_source ne $source || $net eq [$iterm getNet] || $loads >= $max_loads
-                    || abs($arrival - $mean) > $window || $distance > $reach} {
-                continue
-            }
-            if {$best eq "" || $distance < $best_distance} {
-                set best $leaf
-                set best_distance $distance
-            }
-        }
-        if {$best eq ""} {
-            puts [format "ECO port register %s at %+.1f ps from the mean stays: no leaf in reach" $name $offset]
-            incr kept
-            continue
-        }
-        set old [[$iterm getNet] getName]
-        $iterm disconnect
-        $iterm connect [lindex $best 0]
-        lset leaves [lsearch -exact -index 0 $leaves [lindex $best 0]] 5 [expr {[lindex $best 5] + 1}]
-        puts [format "ECO port register %s at %+.1f ps from the mean moved from %s to %s (driver at %+.1f ps, %.1f um away)" \
-                  $name $offset $old [[lindex $best 0] getName] [expr {[lindex $best 2] - $mean}] $best_distance]
-        incr moved
-    }
-    puts [format "ECO port registers: %d moved, %d further than %.0f ps from the mean of %.1f ps stay" $moved $kept $bound $mean]
-    return $moved
+    return [apply_port_plan [plan_port_registers $bound $window $reach $max_loads $skip]]
 }
 
 # A master's footprint: its name without the threshold-voltage flavour. The kit's three

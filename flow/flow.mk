@@ -123,7 +123,7 @@ $(PARTITION)/5_cts.odb: $(PARTITION)/5_cts.stamp
 	@echo "$$(cat $@.start) $$(date +%s)" > $@.time && rm -f $@.start
 
 $(PARTITION)/6_grt.stamp: FORCE | $(PARTITION)/5_cts.odb
-	$(STAMP) $@ $(PARTITION)/5_cts.odb flow/grt.tcl flow/load_groups.tcl flow/clock_balance.tcl $(COMMON_TCL) constraints/tag_partition.sdc
+	$(STAMP) $@ $(PARTITION)/5_cts.odb flow/grt.tcl flow/load_groups.tcl flow/clock_balance.tcl flow/port_balance.tcl $(COMMON_TCL) constraints/tag_partition.sdc
 
 $(PARTITION)/6_grt.odb: $(PARTITION)/6_grt.stamp
 	@date +%s > $@.start

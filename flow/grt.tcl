@@ -78,6 +78,46 @@ if {$design eq "hbm_tag_ctrl"} {
     read_constraints
 }
 
+# Clock balance and port registers in the partition, on global-route parasitics
+# In a partition rebuild, the tree stage read the register tree (2,855 registers, 444 of
+# the 448 port registers among them) 2 ps ahead of the 9,126 registers behind clock
+# gates on placement estimates; this stage's routes read it 27 ps ahead and the final
+# extraction 35 ps, with the mean clock arrival 37 ps later than at the tree stage, so
+# that sign-off found 40 port registers more than 50 ps from the mean. The gated trees'
+# branch nets run long round the SRAMs, which the estimates don't see. Here the register
+# tree gets delay buffers in front of it until it meets the gated trees on the routes,
+# and the port registers still more than 30 ps from the mean then move to a leaf near it
+# within 20 um, as at the tree stage (flow/port_balance.tcl) but without its taps: a
+# tap added here took its registers from +45 to +67 ps.
+# The edits are made inside an incremental route with the routes' parasitics current,
+# as repair does. Edited under placement estimates inside an incremental route, the
+# estimator stopped the next repair round (EST-0104); a second full global route in
+# the session left some 1,000 pins without routes (EST-0026).
+if {$design eq "tag_partition"} {
+    source flow/clock_balance.tcl
+    source flow/port_balance.tcl
+    estimate_parasitics -global_routing
+    set additions [plan_register_chain_additions]
+    if {[llength $additions] > 0} {
+        global_route -start_incremental
+        puts "register tree: [add_register_chain_buffers $additions] delay buffers added"
+        detailed_placement
+        end_incremental_route register_tree
+        estimate_parasitics -global_routing
+        read_constraints
+    }
+    set plan [plan_port_registers 30.0 10.0 20.0]
+    if {[llength [lindex $plan 0]] > 0} {
+        global_route -start_incremental
+        apply_port_plan [list [lindex $plan 0] {}]
+        detailed_placement
+        end_incremental_route port_registers
+        estimate_parasitics -global_routing
+        read_constraints
+    }
+    report_port_registers $report_dir/6_grt_port_registers.rpt
+}
+
 # Repair on global-route parasitics, in two rounds
 # The nets that a round resizes or buffers are routed again when it ends, and some of
 # them come back with a detour round a macro that the round did not see: in the

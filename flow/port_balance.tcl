@@ -123,7 +123,12 @@ proc clock_pin_of {inst} {
     return "NULL"
 }
 
-proc balance_port_registers {bound window reach {max_loads 20}} {
+# The plan is made before any edit, so that every arrival is read on the same
+# parasitics: global routing reads them on its routes and edits under placement
+# estimates (see flow/grt.tcl). A plan is {moves unplaced}: moves a list of {iterm net},
+# unplaced a dict from a leaf net to its late port registers that found no leaf. Leaf
+# drivers whose names match skip are left out.
+proc plan_port_registers {bound window reach {max_loads 20} {skip ""}} {
     global clock_source_memo
     array unset clock_source_memo
     set block [ord::get_db_block]
@@ -151,7 +156,8 @@ proc balance_port_registers {bound window reach {max_loads 20}} {
                 }
             }
         }
-        if {$driver eq "" || $macro || ![string match BUF* [[$driver getMaster] getName]]} {
+        if {$driver eq "" || $macro || ![string match BUF* [[$driver getMaster] getName]]
+                || ($skip ne "" && [string match $skip [$driver getName]])} {
             continue
         }
         set source [clock_source_of $net]
@@ -163,22 +169,27 @@ proc balance_port_registers {bound window reach {max_loads 20}} {
         lappend leaves [list $net $source [slow_arrival $pin] $x $y $loads]
     }
 
-    set moved 0
-    set kept 0
-    set unplaced {}
-    set late 0
-    set early 0
+    set registers {}
     dict for {inst ports} [port_registers] {
         set iterm [clock_pin_of $inst]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
             continue
         }
         set name "[$inst getName]/[[$iterm getMTerm] getName]"
-        set offset [expr {[slow_arrival [sta::find_pin $name]] - $mean}]
+        lappend registers [list $iterm $name $ports [expr {[slow_arrival [sta::find_pin $name]] - $mean}]]
+    }
+
+    set moves {}
+    set unplaced {}
+    set late 0
+    set early 0
+    foreach register $registers {
+        lassign $register iterm name ports offset
         if {abs($offset) <= $bound} {
             continue
         }
         if {$offset > 0} { incr late } else { incr early }
+        set inst [$iterm getInst]
         set source [clock_source_of [$iterm getNet]]
         lassign [$inst getLocation] inst_x inst_y
         set best ""
@@ -201,25 +212,38 @@ proc balance_port_registers {bound window reach {max_loads 20}} {
             if {$offset > 0} {
                 dict lappend unplaced [$iterm getNet] $iterm
             }
-            incr kept
             continue
         }
-        set old [[$iterm getNet] getName]
-        $iterm disconnect
-        $iterm connect [lindex $best 0]
         lset leaves [lsearch -exact -index 0 $leaves [lindex $best 0]] 5 [expr {[lindex $best 5] + 1}]
-        puts [format "port register %s at %+.1f ps from the mean moved from %s to %s (driver at %+.1f ps, %.1f um away)" \
-                  $name $offset $old [[lindex $best 0] getName] [expr {[lindex $best 2] - $mean}] $best_distance]
-        incr moved
+        puts [format "port register %s at %+.1f ps from the mean to move from %s to %s (driver at %+.1f ps, %.1f um away)" \
+                  $name $offset [[$iterm getNet] getName] [[lindex $best 0] getName] [expr {[lindex $best 2] - $mean}] $best_distance]
+        lappend moves [list $iterm [lindex $best 0]]
     }
-    puts [format "port registers: %d late and %d early by more than %.0f ps from the mean of %.1f ps at the slow corner; %d moved to other leaves, %d kept" \
-              $late $early $bound $mean $moved $kept]
+    puts [format "port registers: %d late and %d early by more than %.0f ps from the mean of %.1f ps at the slow corner; %d to move to other leaves" \
+              $late $early $bound $mean [llength $moves]]
+    return [list $moves $unplaced]
+}
+
+# Applies a plan. With a tap prefix, the late registers with no leaf in reach get a buffer
+# of their own (below); without one they stay.
+proc apply_port_plan {plan {tap_prefix ""}} {
+    lassign $plan moves unplaced
+    foreach move $moves {
+        lassign $move iterm net
+        $iterm disconnect
+        $iterm connect $net
+    }
+    if {$tap_prefix eq ""} {
+        puts "port registers: [llength $moves] moved, [dict size $unplaced] leaves' late port registers stay"
+        return [llength $moves]
+    }
 
     # Late registers with no such leaf in reach, read on the tree stage: the response
-    # registers, on loaded leaves at the end of their branch. Those of one leaf get a buffer of their own at their centre, fed from the
-    # leaf buffer's input, so that they skip the loaded leaf net.
+    # registers, on loaded leaves at the end of their branch. Those of one leaf get a
+    # buffer of their own at their centre, fed from the leaf buffer's input, so that they
+    # skip the loaded leaf net.
+    set block [ord::get_db_block]
     set tapped 0
-    global primary_vt
     dict for {net iterms} $unplaced {
         set driver ""
         foreach iterm [$net getITerms] {
@@ -231,20 +255,30 @@ proc balance_port_registers {bound window reach {max_loads 20}} {
             puts "port registers on [$net getName]: its driver is no buffer, they stay"
             continue
         }
-        set loads {}
-        foreach iterm $iterms {
-            lappend loads [list $iterm {*}[[$iterm getInst] getLocation]]
+        # A net that holds these registers alone is a tap already (the tree stage's, read
+        # again at global routing): a second one would stand at the same depth and leave
+        # the first driving nothing.
+        set others 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal] && $iterm ni $iterms} {
+                incr others
+            }
+        }
+        if {$others == 0} {
+            puts "port registers on [$net getName]: they are its only loads, they stay"
+            continue
         }
         set parent [[$driver findITerm A] getNet]
         set x 0.0
         set y 0.0
-        foreach load $loads {
-            set x [expr {$x + [lindex $load 1]}]
-            set y [expr {$y + [lindex $load 2]}]
+        foreach iterm $iterms {
+            lassign [[$iterm getInst] getLocation] inst_x inst_y
+            set x [expr {$x + $inst_x}]
+            set y [expr {$y + $inst_y}]
         }
-        set count [llength $loads]
-        set buffer [odb::dbInst_create $block [$driver getMaster] port_clkbuf_$tapped]
-        set tap [odb::dbNet_create $block port_clknet_$tapped]
+        set count [llength $iterms]
+        set buffer [odb::dbInst_create $block [$driver getMaster] ${tap_prefix}_$tapped]
+        set tap [odb::dbNet_create $block ${tap_prefix}_net_$tapped]
         $tap setSigType CLOCK
         [$buffer findITerm A] connect $parent
         [$buffer findITerm Y] connect $tap
@@ -254,11 +288,16 @@ proc balance_port_registers {bound window reach {max_loads 20}} {
             $iterm disconnect
             $iterm connect $tap
         }
-        puts [format "port registers: %d of %s on port_clkbuf_%d (%s) fed from %s" $count [$net getName] $tapped \
+        puts [format "port registers: %d of %s on %s_%d (%s) fed from %s" $count [$net getName] $tap_prefix $tapped \
                   [[$driver getMaster] getName] [$parent getName]]
         incr tapped
     }
-    return [expr {$moved + $tapped}]
+    puts "port registers: [llength $moves] moved, $tapped taps"
+    return [expr {[llength $moves] + $tapped}]
+}
+
+proc balance_port_registers {bound window reach {max_loads 20} {tap_prefix port_clkbuf}} {
+    return [apply_port_plan [plan_port_registers $bound $window $reach $max_loads] $tap_prefix]
 }
 
 # Each port register's offset from the mean clock arrival at the slow corner, for the
