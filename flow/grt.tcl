@@ -89,31 +89,38 @@ if {$design eq "hbm_tag_ctrl"} {
 # and the port registers still more than 30 ps from the mean then move to a leaf near it
 # within 20 um, as at the tree stage (flow/port_balance.tcl) but without its taps: a
 # tap added here took its registers from +45 to +67 ps.
-# The edits are made inside an incremental route with the routes' parasitics current,
-# as repair does. Edited under placement estimates inside an incremental route, the
-# estimator stopped the next repair round (EST-0104); a second full global route in
-# the session left some 1,000 pins without routes (EST-0026).
+# The edits are made inside an incremental route, under placement estimates: inserted
+# with the routes' parasitics current, a buffer stopped the session (a floating-point
+# exception in insert_buffer), and a second full global route in the session left some
+# 1,000 pins without routes (EST-0026). After the edits the placement estimates are
+# made once more before the routes' parasitics: the estimator lists every net that an
+# edit touches as stale, only a placement estimate empties that list, and with it left
+# full the next repair round stopped (EST-0104).
+proc edit_on_routes {name script} {
+    global_route -start_incremental
+    estimate_parasitics -placement
+    uplevel 1 $script
+    detailed_placement
+    end_incremental_route $name
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+    read_constraints
+}
 if {$design eq "tag_partition"} {
     source flow/clock_balance.tcl
     source flow/port_balance.tcl
     estimate_parasitics -global_routing
     set additions [plan_register_chain_additions]
     if {[llength $additions] > 0} {
-        global_route -start_incremental
-        puts "register tree: [add_register_chain_buffers $additions] delay buffers added"
-        detailed_placement
-        end_incremental_route register_tree
-        estimate_parasitics -global_routing
-        read_constraints
+        edit_on_routes register_tree {
+            puts "register tree: [add_register_chain_buffers $additions] delay buffers added"
+        }
     }
     set plan [plan_port_registers 30.0 10.0 20.0]
     if {[llength [lindex $plan 0]] > 0} {
-        global_route -start_incremental
-        apply_port_plan [list [lindex $plan 0] {}]
-        detailed_placement
-        end_incremental_route port_registers
-        estimate_parasitics -global_routing
-        read_constraints
+        edit_on_routes port_registers {
+            apply_port_plan [list [lindex $plan 0] {}]
+        }
     }
     report_port_registers $report_dir/6_grt_port_registers.rpt
 }

@@ -164,9 +164,21 @@ proc plan_port_registers {bound window reach {max_loads 20} {skip ""}} {
         if {$source eq ""} {
             continue
         }
-        set pin [sta::find_pin "[$driver getName]/Y"]
+        # A leaf's arrival is the mean of its registers' own, where it has any: read at
+        # its driver, the leaves that a partition rebuild's global routing chose read
+        # within 10 ps of the mean, and the registers moved there up to +40 ps, the
+        # wire of a loaded leaf net at the slow corner.
+        set arrivals {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend arrivals [slow_arrival [sta::find_pin "[[$iterm getInst] getName]/CLK"]]
+            }
+        }
+        if {[llength $arrivals] == 0} {
+            lappend arrivals [slow_arrival [sta::find_pin "[$driver getName]/Y"]]
+        }
         lassign [$driver getLocation] x y
-        lappend leaves [list $net $source [slow_arrival $pin] $x $y $loads]
+        lappend leaves [list $net $source [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}] $x $y $loads]
     }
 
     set registers {}
@@ -215,7 +227,7 @@ proc plan_port_registers {bound window reach {max_loads 20} {skip ""}} {
             continue
         }
         lset leaves [lsearch -exact -index 0 $leaves [lindex $best 0]] 5 [expr {[lindex $best 5] + 1}]
-        puts [format "port register %s at %+.1f ps from the mean to move from %s to %s (driver at %+.1f ps, %.1f um away)" \
+        puts [format "port register %s at %+.1f ps from the mean to move from %s to %s (leaf at %+.1f ps, %.1f um away)" \
                   $name $offset [[$iterm getNet] getName] [[lindex $best 0] getName] [expr {[lindex $best 2] - $mean}] $best_distance]
         lappend moves [list $iterm [lindex $best 0]]
     }
