@@ -34,6 +34,43 @@ proc pin_slew {pin} {
     return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
 }
 
+# A cell output over its limit: the driver takes the next drive strength of its own
+# function and flavour. At the top, three inverters driving the partitions' request
+# address pins (part_req_addr, INVx3) read 0.325 to 0.329 ns at their outputs on the
+# extracted parasitics through all three rounds of the clean make signoff's ECO, which
+# repair_design, on its own estimates, did not see.
+proc upsize_driver {pin name kind limit} {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property [get_lib_cells -of_objects $cell] name]
+    if {![regexp {^(.*x)([0-9]+)(p[0-9]+)?(_ASAP7_75t_\w+)$} $master -> base whole fraction suffix]} {
+        puts "electrical leftover at $name ($kind): its cell $master has no drive strength in its name, not repaired here"
+        return 0
+    }
+    set drive [expr {$whole + ($fraction eq "" ? 0.0 : "0.[string range $fraction 1 end]")}]
+    set best ""
+    set best_drive 0.0
+    foreach lib_cell [get_lib_cells */${base}*${suffix}] {
+        set other [get_property $lib_cell name]
+        if {![regexp {^(.*x)([0-9]+)(p[0-9]+)?(_ASAP7_75t_\w+)$} $other -> other_base other_whole other_fraction other_suffix]
+                || $other_base ne $base || $other_suffix ne $suffix} {
+            continue
+        }
+        set other_drive [expr {$other_whole + ($other_fraction eq "" ? 0.0 : "0.[string range $other_fraction 1 end]")}]
+        if {$other_drive > $drive && ($best eq "" || $other_drive < $best_drive)} {
+            set best $lib_cell
+            set best_drive $other_drive
+        }
+    }
+    if {$best eq ""} {
+        puts "electrical leftover at $name ($kind): $master is the strongest of its kind, not repaired here"
+        return 0
+    }
+    replace_cell $cell $best
+    puts [format "electrical leftover at %s (%s, limit %s): %s from %s to %s" $name $kind $limit \
+              [get_full_name $cell] $master [get_property $best name]]
+    return 1
+}
+
 proc repair_electrical_leftovers {round margin} {
     set changed 0
     set pins [electrical_violator_pins]
@@ -43,6 +80,10 @@ proc repair_electrical_leftovers {round margin} {
     dict for {name check} $pins {
         lassign $check kind limit
         set pin [get_pins -quiet $name]
+        if {$pin ne "" && [get_property $pin direction] eq "output" && [upsize_driver $pin $name $kind $limit]} {
+            incr changed
+            continue
+        }
         if {$pin eq "" || $kind ne "slew" || [get_property $pin direction] ne "input"} {
             puts "electrical leftover at $name ($kind) is not a cell's input pin over its slew limit, and is not repaired here"
             continue
