@@ -279,14 +279,25 @@ puts "STEP boundary reported at [expr {[clock seconds] - $started}] s"
 # Mean clock arrival at each partition's registers against the top's, for the driver
 # The budgets count from the top's registers. A partition clocked apart from them moves
 # every port path through it by the difference, with the views and flat alike.
+# A register that no clock edge reaches in the mode (in shift mode, with the case
+# analysis set) has infinite arrivals, which stopped the shift runs with a domain error;
+# such pins are counted and printed, and left out of the means.
 set arrivals {}
+set unclocked 0
 if {$partition_view eq "" && !$ideal_clocks} {
     foreach pin [all_registers -clock_pins -rise_clock clk -edge_triggered] {
         set group [lindex [split [get_full_name $pin] /] 0]
-        set mid [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
-        dict lappend arrivals [expr {$group in $partitions ? $group : "top"}] $mid
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {![string is double -strict $early] || ![string is double -strict $late]
+                || !(abs($early) < 1e6) || !(abs($late) < 1e6)} {
+            incr unclocked
+            continue
+        }
+        dict lappend arrivals [expr {$group in $partitions ? $group : "top"}] [expr {($early + $late) / 2}]
     }
 }
+puts "STEP $unclocked register clock pins with no clock arrival in this mode, left out of the mean arrivals"
 set balance {}
 dict for {group values} $arrivals {
     dict set balance $group [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
