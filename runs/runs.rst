@@ -182,6 +182,27 @@ views, so slack near the macros is an estimate.
      - 0 after routing (7 passes)
      - 2,942 hold cells at the tree stage, 331,323 um routed
 
+   * - clean make signoff, register tree balanced at global route
+     - 46d1bdf
+     - ``tag_partition``
+     - sign-off
+     - +5.6 (sign-off)
+     - 0
+     - +5.2 ps (sign-off, FF)
+     - 0 (global route)
+     - 0 after routing and ECO
+     - 2,695 hold cells at the tree stage, 53,122 placed, 523,836 um routed; SIGNOFF PASS
+   * - clean make signoff, top
+     - 46d1bdf
+     - ``hbm_tag_ctrl``
+     - sign-off
+     - +5.3 (sign-off)
+     - 0
+     - +5.9 ps (sign-off, FF)
+     - 0 (global route)
+     - 0 after routing and ECO
+     - 3,016 hold cells at the tree stage, 31,917 placed, 331,801 um routed; SIGNOFF FAIL on 3 slew pins
+
 The clean-checkout CI run of 01c795b, after the deadlock fix in 8e576d1, placed
 the partition at -3.0 ps worst slack (within the 50 ps goal); the top was not
 placed on that commit.
@@ -209,5 +230,9 @@ Records:
   from a clean checkout on a new machine to routing, and the partition rebuilt
   again with port register balancing, clock gates beside their trees' roots
   and the ECO's leftover slew repair.
+* ``make-signoff.rst``: the partition's register tree balanced on
+  global-route parasitics, and one ``make signoff`` of both levels from a clean
+  checkout, with stage wall times, both levels' sign-off and the project's
+  own checks.
 * ``signoff.csv``: sign-off's figures of the recorded runs (written by
   ``signoff run --record``).

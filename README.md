@@ -14,108 +14,68 @@ macros.
 
 The routed top is in `doc/images/hbm_tag_ctrl_final.png`, and the static drop
 maps of both levels at 1.25 times the workload's power in
-`doc/images/ir_125_*.png`, all drawn from the full run's final databases
-(`runs/signoff-run.rst`) by `scripts/layout_picture.py` and
-`scripts/ir_check.py`.
+`doc/images/ir_125_*.png`. The partition's picture comes from the clean
+`make signoff` of `runs/make-signoff.rst` (commit 46d1bdf); the top's picture
+and the drop maps come from the earlier full run (`runs/signoff-run.rst`) and
+have not been drawn again.
 
-The design is **not signed off**. Both levels were taken to GDS with scan,
-clock trees, routing and sign-off runs in every mode in a first full pass
-(`runs/first-pass.rst`), and a second pass (`runs/second-pass.rst`) went after
-each class of miss at its cause: a power grid derived from the bumps, scan
-chains re-stitched in clock-tree order, timing views that agree with flat
-timing, register stages under each partition for the buses from the top's west
-end, a pipelined reset, a synchronized TAP reset, word-only AHB transfers and
-port registers placed at the partition's edge. The RTL changes after freeze are
-listed in the specification. The changed design then ran from an empty build
-folder through routing, the ECO, the final stage and a full `signoff run` at
-both levels (`runs/signoff-run.rst`, on the databases of commit 6f7406c's
-partition ECO and 88e5932's top ECO). What that run left open:
+The design is **not signed off** yet at the top. One `make signoff` from a
+clean checkout (`runs/make-signoff.rst`, flow of commit 46d1bdf) built both
+levels: the partition's sign-off gives **SIGNOFF PASS** (27 items, with its
+pending rows for slack and clocks removed), and the top's failed on one item
+left, electrical: three inverters driving the partitions' request address pins
+read up to 0.329 ns of output slew at SS against 0.32 ns. The ECO now upsizes
+such drivers (commit a2a78bd); the top's ECO and sign-off on that fix are being
+run, and `signoff/pending` lists every item still open with its figure.
 
-* the partition: setup -6.6 ps on 5 endpoints and hold -4.4 ps on 1 (its ECO
-  had to reroute every net, which moved the wires its repair was sized on), and
-  static drop of 0.57% (VDD) and 0.82% (VSS) against its 0.5% share;
-* the top: slew over the limit on 4 pins (worst 0.351 ns against 0.32), a DRC
-  deck's M4 spacing and width rules at the partitions' SRAM pins (348
-  markers), and the gate-level simulation from all ones, where the
-  partition's RTL asserted before its registered reset had arrived; it fails
-  `levels` too while the partition does not pass.
-
-Everything else passed at both levels, among it slack, clocks, crossings,
-structure and the top's static drop (1.42% against 1.9%). The assertion now
-waits for the first reset (a gatesim-only run passed 24 of 24, not yet in a
-full run). Drawing the SRAMs' LEF pins into the GDS broke the partition's own
-DRC deck at a register file's pin edge and was reverted; the top's DRC markers
-at those pins stay open. Every open item stands in
-`signoff/pending` with its figure.
-
-The causes of those misses were then found on that run's databases and fixed
-in the flow (`runs/closure-run.rst`): the partition's core straps ended 35 nm
-short of the first full row's rail above each table SRAM, and rows level with a
-table's halo held rails the ring could not reach; the last SRAM strap pair over
-each bank crossed the bank's edge, which left M4 stubs that the top's deck sees;
-the ECO's routing stopped on wire stubs that the router's own workers had left
-on gcell lines over pins, which forced the full reroute; and flat timing took the
-port budgets' reference register over the partitions' registers, which the
-top's sign-off cannot see. The partition was rebuilt from synthesis on those
-fixes and the current RTL, and on a new machine both levels were built again
-from a clean checkout (commit 099c6cf, with the partition's ECO of 2778312):
-the partition's ECO reached +5.2 ps setup and +6.8 ps hold on its extracted
-layout in three rounds, and both levels routed with 0 violations; those
-figures, the stage wall times and what the sign-off runs of that build gave
-before this record was written are in the same record. The partition's
-sign-off on that build passed slack (+5.1 ps setup, +6.8 ps hold) and its static
-drop (0.33% against 0.5%), drc and gatesim, and failed on one pin's slew
-(0.403 ns against 0.32) and on port register clock skew (0.127 ns against 0.05);
-the top's ECO and sign-off did not run on it.
-
-On a further new machine the partition was rebuilt with flow fixes for those
-two items and for the top's unexplained reading gap: port registers hung near
-the mean clock arrival at the tree stage, clock gates moved beside their gated
-trees' roots, and an ECO that buffers leftover slew pins on the extracted
-parasitics and reads its constraints after them (same record, section "Port
-registers, clock gates and the ECO's reading"). The partition's sign-off on that
-build passed electrical (the slew pin was gone after the ECO's first round), drc,
-gatesim and 23 other items, and failed slack (-4.1 ps setup, -6.3 ps hold) and
-clocks (port register skew 0.133 ns against 0.05), since the port registers did
-not hold: routing raised the mean
-arrival by 37 ps over the gated trees, and the ECO's own register moves, made on
-leaves without extracted parasitics, left some registers about 120 ps late. That
-database mixes two commits' ECO rounds, and the top reached routing only, on the
-partition's early views. Neither level has passed `signoff run`.
+How it got here: a first full pass took both levels to GDS and sign-off
+(`runs/first-pass.rst`); a second pass went after each class of miss at its
+cause (`runs/second-pass.rst`: a power grid derived from the bumps, scan chains
+re-stitched in clock-tree order, timing views that agree with flat timing,
+register stages for the buses from the top's west end, a pipelined reset, a
+synchronized TAP reset, word-only AHB transfers, port registers at the
+partition's edge; the RTL changes after freeze are listed in the
+specification); a full run from an empty build folder (`runs/signoff-run.rst`)
+and the closure work on its misses (`runs/closure-run.rst`) followed. The last
+cause, port registers that drifted from the mean clock arrival once routed,
+was fixed by balancing the partition's register tree on global-route
+parasitics, and both levels were then built by one `make signoff` from a
+clean checkout (`runs/make-signoff.rst`).
 
 ## Targets and results
 
-Figures come from the full run of `runs/signoff-run.rst` (partition ECO of
-commit 6f7406c, top ECO of 88e5932, sign-off on commit c6ee1fe's
-configuration; sign-off's figures in `runs/signoff.csv`) unless a row names the
-first pass (`runs/first-pass.rst`). Timing is sign-off's, on the routed and
-extracted layout, at SS 0.63 V 100 C for setup and FF for hold; SRAM arcs come
-from typical-only views and are estimates, and so are the SRAM shares of power
-and drop.
+Figures come from the clean `make signoff` of `runs/make-signoff.rst` (flow of
+commit 46d1bdf; the partition's sign-off repeated on c6c5cb5's pending list;
+the top from the same run), with sign-off's figures in `runs/signoff.csv`, unless a row names
+another run. Timing is sign-off's, on the routed and extracted layout, at SS
+0.63 V 100 C for setup and FF for hold; SRAM arcs come from typical-only views
+and are estimates, and so are the SRAM shares of power and drop.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.0 ns at SS, 0.63 V, 100 C | partition -6.6 ps on 5 of 24,483 endpoints; top +6.2 ps in every mode | `signoff run` (slack) |
-| Hold | 10 ps uncertainty at FF | partition -4.4 ps on 1 endpoint; top +5.3 ps in every mode | `signoff run` (slack) |
+| Core clock | 1.0 ns at SS, 0.63 V, 100 C | partition +5.6 ps in every mode; top +5.3 ps in every mode | `signoff run` (slack) |
+| Hold | 10 ps uncertainty at FF | partition +5.2 ps; top +5.9 ps | `signoff run` (slack) |
+| Port register skew | 5% of the period from the mean clock arrival | partition 0.0359 ns at SS, 0 of 448 port registers over 0.05 ns | `signoff run` (clocks) |
+| Clock pin slew | 60 ps at TT | partition 42.4 ps | `signoff run` (clocks) |
 | Unloaded latency | at most 11 cycles | exactly 10, asserted for every op, port, partition and bank | bench `test=pipeline` |
 | Miss throughput | at least 1.99 requests a cycle | 2.0 | bench `test=workload` |
-| Hit throughput | at least 0.99 lookups a cycle | 1.0 (also at merge-buffer depths 16 and 32) | bench `test=hit`, `scripts/throughput_depths.py` |
-| Partition size | about 24,000 cells (estimate), ceiling 48,000 | 46,528 synthesized with scan, 53,697 placed and routed | `signoff run` (size, placement) |
-| Top's own size | about 14,000 cells (estimate), ceiling 28,000 | 26,922 synthesized, 31,536 placed and routed, besides the four partitions | `signoff run` (size, placement) |
-| Partition outline | near square, 52% utilization | 146.88 um core (149.04 um die), 57.7% routed | `signoff run` (placement) |
+| Hit throughput | at least 0.99 lookups a cycle | 1.0 (also at merge-buffer depths 16 and 32, earlier run) | bench `test=hit`, `scripts/throughput_depths.py` |
+| Partition size | about 24,000 cells (estimate), ceiling 48,000 | 46,402 synthesized with scan, 53,122 placed and routed | `signoff run` (size, placement) |
+| Top's own size | about 14,000 cells (estimate), ceiling 28,000 | 26,922 synthesized, 31,917 placed and routed, besides the four partitions | `signoff run` (size, placement) |
+| Partition outline | near square, 52% utilization | 146.88 um core (149.04 um die, 22,213 um2), 57.4% routed | `signoff run` (placement) |
 | Top outline | about 3:1, channels at most 12 um | 642.168 x 204.660 um (3.1:1), channels 11.664 um | `scripts/check_floorplan.py` |
-| M6 left to the top | one third of the tracks | 35.6% of the tracks in 27 stripes; 36.5% free of partition wires after routing | `scripts/check_floorplan.py --routed` |
-| SLVT share | at most 35% of cells | 6.1% (partition), 5.1% (top) | `scripts/check_floorplan.py --routed` |
-| Static IR | 3% per rail at 1.25 times the all-miss power | at the workload's power, partition 0.57% / 0.82% (VDD/VSS) against its 0.5% share, top 1.42% against its 1.9%; the project's own check at 1.25 times the power gives 0.72% / 1.03% in the partition (share 0.625%), 1.75% / 1.61% from the bumps to its pins (2.375%) and 2.47% / 2.62% in all (3%) | `signoff run` (ir), `scripts/ir_check.py` |
-| Power | (no limit) | partition 43.0 mW, top 196.9 mW with its partitions, on the workload (estimates: the SRAMs' power is the specification's figure) | `signoff run` (power) |
+| M6 left to the top | one third of the tracks | 35.6% of the tracks in 27 stripes; 35.9% free of partition wires after routing | `scripts/check_floorplan.py --routed` |
+| SLVT share | at most 35% of cells | 5.2% (partition), 4.7% (top) | `scripts/check_floorplan.py --routed` |
+| Static IR | 3% per rail at 1.25 times the all-miss power | at the workload's power, partition 0.332% on each rail against its 0.5% share, top 1.42% / 1.34% against its 1.9%; the project's own check at 1.25 times the power gives 0.410% in the partition (share 0.625%), 1.75% / 1.59% from the bumps to its pins (2.375%) and 2.16% / 2.00% in all (3%) | `signoff run` (ir), `scripts/ir_check.py` |
+| Power | (no limit) | partition 43.05 mW, top 197.1 mW with its partitions, on the workload (estimates: the SRAMs' power is the specification's figure) | `signoff run` (power) |
 | Mutants | 85% of 30, 70% of 20 in control | partition 30/30 and 20/20; top 29/30 and 20/20 | `signoff run` (mutants) |
 | Coverage | 90% of lines and branches | partition 100% of lines, 99.7% of branches; top 99.7% of lines, 99.5% of branches (reasoned exclusions listed by sign-off) | `signoff run` (coverage) |
+| Flat timing | boundary paths met flat, every mode | func and bist at both corners: +5.3 ps setup (SS), +2.5 ps hold (FF); shift did not run (a script error, fixed in 8cc3470, not yet rerun) | `scripts/flat_timing.py` |
 
-The whole block comes to 246,324 placed cells (four partitions of 53,697 and
-the top's own 31,536, as sign-off's placement check counts them), against the
-110,000 of the requirements. The specification's
-Sizes section gives the counts at each merge-buffer depth and what the estimate
-left out.
+The whole block comes to 244,405 placed cells (four partitions of 53,122 and
+the top's own 31,917, as sign-off's placement check counts them), against the
+110,000 of the requirements. The specification's Sizes section gives the
+counts at each merge-buffer depth and what the estimate left out.
 
 ## Documents
 
