@@ -191,3 +191,25 @@ The project's own checks in the run (``make own-checks`` on these databases):
   limit and every-macro runs as expected), the floorplan and scan checks on the
   final databases, and ``scripts/scan_shift.py`` (a 64-bit signature through
   every chain of both levels): PASS.
+
+Weaknesses, and what was not run
+--------------------------------
+
+* The top's own clock balance at global routing (``flow/grt.tcl``) edits under
+  placement estimates and then runs a second full global route in the same
+  session, which left about 1,000 pins without routes in this run's log
+  (EST-0026, up to the message limit), so its repair rounds read those nets
+  on partial routes. The top met timing at every later stage of this run, but
+  the balance should move to ``edit_on_routes`` as the partition's did; not
+  changed.
+* The make target's own partition sign-off failed on two stale pending rows;
+  the PASS comes from a second ``signoff run`` on the same database after the
+  rows were removed, not from the make target itself.
+* The partition's ECO stamp covers ``flow/eco_electrical.tcl``, which changed
+  after this run (a2a78bd). The partition's ECO found no leftover pin in any
+  of its three rounds, so the new branch would not have acted; the stage was
+  not run again to show it.
+* ``scripts/handoff_readback.py`` did not run on this run's hand-off views, and
+  flat timing's shift runs did not finish (above).
+* The hit throughput at merge-buffer depths 16 and 32 and the Murphi models
+  were not run again.
