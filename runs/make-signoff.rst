@@ -192,6 +192,59 @@ The project's own checks in the run (``make own-checks`` on these databases):
   final databases, and ``scripts/scan_shift.py`` (a 64-bit signature through
   every chain of both levels): PASS.
 
+The top's ECO again, on a2a78bd
+-------------------------------
+
+The top's ECO, final stage, GDS and views ran again in a second clone of
+commit a2a78bd, whose ``build/`` started as a copy of the run's (``make -o
+build/flow/tag_partition/7_eco.stamp THREADS=10 build/flow/hbm_tag_ctrl/8_final.gds
+build/flow/hbm_tag_ctrl/hbm_tag_ctrl.lef``, 03:55 to 04:44). ``-o`` held the
+partition's ECO stamp, which covers ``flow/eco_electrical.tcl``: without it make
+would have run the partition's ECO again, whose three rounds had found no
+leftover pin for the changed handler to act on. In the first round the handler
+took the three inverters from INVx3 to INVx4; the rounds read +5.4 ps setup and
++5.0 ps hold with 0 slew or capacitance violations after the first, and +5.4 ps
+and +5.8 ps after the third. The clone was then brought to commit dd4252b (no
+flow file changed), the power sources were written again from the new DEF
+(``scripts/power_sources.py``, 390 points a net from 52 bumps, no change to the
+committed file), the partition's sign-off folder of 03:23 was copied in for the
+levels check, and ``signoff run signoff/hbm_tag_ctrl.toml -j 7 --record`` ran
+from 05:16 with the top's electrical row taken out of ``signoff/pending``.
+``make handoff`` in that clone at 05:32 streamed both GDS files again from the
+same final databases while the sign-off ran; against the earlier stream the
+partition's file differs in 1,236 bytes of its 95 MB, which fits the dates in
+each structure's header, and its size is the same.
+
+The top's sign-off ran from 05:16 to 06:00:
+
+    SIGNOFF PASS hbm_tag_ctrl: 28 passed; not applicable: lock, frozen,
+    antenna, rebuilt, faults, record
+
+Electrical passed in every mode: the worst output slew at SS is now 0.3183 ns
+at ``_26541_/Y`` (another INVx3 onto the same bus, 1.7 ps under the limit: not a
+leftover for the ECO, and a thin margin). Setup +5.4 ps and hold +5.9 ps in
+every mode, drop 1.42% (VDD) and 1.34% (VSS) against the top's 1.9% share, DRC
+with no marker of the deck in its 273 windows, gatesim 24 of 24, mutants 29 of
+30 (the statistics counter's bit 21 survives, as before) and 20 of 20 in
+control, levels passed on the partition's PASS. ``runs/signoff.csv`` holds the
+top's figures of this sign-off and the partition's of 03:23.
+
+The project's own checks on these databases:
+
+* ``scripts/flat_timing.py``: PASS in all six sessions (func, shift and bist at
+  both corners, 0 unannotated nets): +5.4 ps setup at the slow corner, +2.5 ps
+  hold at the fast one in func and bist, +5.0 ps hold in shift. Its table of
+  mean clock arrivals left out 36,504 register clock pins in each shift session
+  as having no finite arrival; the slacks do not rest on that table, and why
+  those pins read so in shift mode was not looked into;
+* ``scripts/handoff_readback.py``: every LEF, Liberty, SPEF and SDC of both
+  levels reads back; it fails on the GDS of both levels, which holds the SRAM
+  cells empty (4 instances in the partition, 18 at the top), since the kit
+  ships no layout for them (``signoff/pending``, handoff_readback);
+* ``scripts/ir_check.py``, ``scripts/four_state_reset.py``,
+  ``scripts/bist_netlist.py`` and ``scripts/scan_shift.py`` were not run again
+  on the rerun top, whose change from the run's top is three inverters' drive.
+
 Weaknesses, and what was not run
 --------------------------------
 
@@ -209,7 +262,8 @@ Weaknesses, and what was not run
   after this run (a2a78bd). The partition's ECO found no leftover pin in any
   of its three rounds, so the new branch would not have acted; the stage was
   not run again to show it.
-* ``scripts/handoff_readback.py`` did not run on this run's hand-off views, and
-  flat timing's shift runs did not finish (above).
+* ``scripts/handoff_readback.py`` and flat timing's shift sessions ran only on
+  the rerun top's views and databases (above), not on those of the make target
+  itself.
 * The hit throughput at merge-buffer depths 16 and 32 and the Murphi models
   were not run again.

@@ -2,19 +2,19 @@ name,figure,value
 hbm_tag_ctrl,bench_cycles,5035
 hbm_tag_ctrl,bench_hit_throughput,1
 hbm_tag_ctrl,bench_miss_throughput,2
-hbm_tag_ctrl,cell_area_um2,4746.74
+hbm_tag_ctrl,cell_area_um2,4746.78
 hbm_tag_ctrl,core_area_um2,129602
 hbm_tag_ctrl,die_area_um2,131426
 hbm_tag_ctrl,excepted_endpoints,1904
 hbm_tag_ctrl,exceptions,10
-hbm_tag_ctrl,hold_slack_ns,0.005901
+hbm_tag_ctrl,hold_slack_ns,0.005913
 hbm_tag_ctrl,max_delays_ns,33.5
 hbm_tag_ctrl,period_ns,1
 hbm_tag_ctrl,power_mw,197.125
-hbm_tag_ctrl,setup_slack_ns,0.005346
+hbm_tag_ctrl,setup_slack_ns,0.005369
 hbm_tag_ctrl,synth_cells,26922
 hbm_tag_ctrl,timed_endpoints,40462
-hbm_tag_ctrl,wire_length_um,331595
+hbm_tag_ctrl,wire_length_um,331594
 tag_partition,bench_cycles,5035
 tag_partition,bench_hit_throughput,1
 tag_partition,bench_miss_throughput,2

@@ -19,14 +19,22 @@ maps of both levels at 1.25 times the workload's power in
 and the drop maps come from the earlier full run (`runs/signoff-run.rst`) and
 have not been drawn again.
 
-The design is **not signed off** yet at the top. One `make signoff` from a
-clean checkout (`runs/make-signoff.rst`, flow of commit 46d1bdf) built both
-levels: the partition's sign-off gives **SIGNOFF PASS** (27 items, with its
-pending rows for slack and clocks removed), and the top's failed on one item
-left, electrical: three inverters driving the partitions' request address pins
-read up to 0.329 ns of output slew at SS against 0.32 ns. The ECO now upsizes
-such drivers (commit a2a78bd); the top's ECO and sign-off on that fix are being
-run, and `signoff/pending` lists every item still open with its figure.
+Both levels pass sign-off: **SIGNOFF PASS** for `tag_partition` and for
+`hbm_tag_ctrl` (`runs/make-signoff.rst`). One `make signoff` from a clean
+checkout (flow of commit 46d1bdf) built both levels; the partition's sign-off
+of that build passed once two stale rows of `signoff/pending` were removed,
+and the top's failed on three output slews of 0.325 to 0.329 ns against
+0.32 ns, so its ECO, final stage and views ran again on commit a2a78bd, which
+upsizes such drivers, and its sign-off then passed. The project's own checks
+pass: flat timing in every mode at both corners on the final databases; IR at
+1.25 times the power, four-state reset, memory BIST and scan shift on the
+final netlists, and the floorplan and scan checks, on the make target's
+databases, whose top differs from the final one in three inverters' drive. The
+hand-off readback fails: it finds the SRAM cells empty in both GDS files,
+because the kit has no layout for them.
+What stays open is in `signoff/pending`: that readback and a surviving mutant
+at the top (bit 21 of a statistics counter, above the mutant threshold). The
+release run (`signoff run --release`) has not been made.
 
 How it got here: a first full pass took both levels to GDS and sign-off
 (`runs/first-pass.rst`); a second pass went after each class of miss at its
@@ -46,15 +54,15 @@ clean checkout (`runs/make-signoff.rst`).
 
 Figures come from the clean `make signoff` of `runs/make-signoff.rst` (flow of
 commit 46d1bdf; the partition's sign-off repeated on c6c5cb5's pending list;
-the top from the same run), with sign-off's figures in `runs/signoff.csv`, unless a row names
+the top's ECO and sign-off on a2a78bd), with sign-off's figures in `runs/signoff.csv`, unless a row names
 another run. Timing is sign-off's, on the routed and extracted layout, at SS
 0.63 V 100 C for setup and FF for hold; SRAM arcs come from typical-only views
 and are estimates, and so are the SRAM shares of power and drop.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.0 ns at SS, 0.63 V, 100 C | partition +5.6 ps in every mode; top +5.3 ps in every mode | `signoff run` (slack) |
-| Hold | 10 ps uncertainty at FF | partition +5.2 ps; top +5.9 ps | `signoff run` (slack) |
+| Core clock | 1.0 ns at SS, 0.63 V, 100 C | partition +5.6 ps in every mode; top +5.4 ps in every mode | `signoff run` (slack) |
+| Hold | 10 ps uncertainty at FF | partition +5.2 ps; top +5.9 ps in every mode | `signoff run` (slack) |
 | Port register skew | 5% of the period from the mean clock arrival | partition 0.0359 ns at SS, 0 of 448 port registers over 0.05 ns | `signoff run` (clocks) |
 | Clock pin slew | 60 ps at TT | partition 42.4 ps | `signoff run` (clocks) |
 | Unloaded latency | at most 11 cycles | exactly 10, asserted for every op, port, partition and bank | bench `test=pipeline` |
@@ -70,7 +78,7 @@ and are estimates, and so are the SRAM shares of power and drop.
 | Power | (no limit) | partition 43.05 mW, top 197.1 mW with its partitions, on the workload (estimates: the SRAMs' power is the specification's figure) | `signoff run` (power) |
 | Mutants | 85% of 30, 70% of 20 in control | partition 30/30 and 20/20; top 29/30 and 20/20 | `signoff run` (mutants) |
 | Coverage | 90% of lines and branches | partition 100% of lines, 99.7% of branches; top 99.7% of lines, 99.5% of branches (reasoned exclusions listed by sign-off) | `signoff run` (coverage) |
-| Flat timing | boundary paths met flat, every mode | func and bist at both corners: +5.3 ps setup (SS), +2.5 ps hold (FF); shift did not run (a script error, fixed in 8cc3470, not yet rerun) | `scripts/flat_timing.py` |
+| Flat timing | boundary paths met flat, every mode | every mode at both corners: +5.4 ps setup (SS), +2.5 ps hold (FF) | `scripts/flat_timing.py` |
 
 The whole block comes to 244,405 placed cells (four partitions of 53,122 and
 the top's own 31,917, as sign-off's placement check counts them), against the
