@@ -202,6 +202,16 @@ views, so slack near the macros is an estimate.
      - 0 (global route)
      - 0 after routing and ECO
      - 3,016 hold cells at the tree stage, 31,917 placed, 331,801 um routed; SIGNOFF FAIL on 3 slew pins
+   * - top's ECO again, output slew leftovers upsized
+     - a2a78bd
+     - ``hbm_tag_ctrl``
+     - sign-off
+     - +5.4 (sign-off)
+     - 0
+     - +5.9 ps (sign-off, FF)
+     - not run again
+     - 0 after the ECO's routing
+     - 31,917 placed; SIGNOFF PASS
 
 The clean-checkout CI run of 01c795b, after the deadlock fix in 8e576d1, placed
 the partition at -3.0 ps worst slack (within the 50 ps goal); the top was not
