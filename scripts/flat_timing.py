@@ -149,6 +149,9 @@ def main():
             failures.append(f"{mode}/{corner} did not run ({status}{'; ' + error[-1] if error else ''}), see {log}")
             continue
         results[mode, corner] = [match for match in found[0].groups()[2:]] + [seconds]
+        # The session judges more than the figures read here (registers without a clock)
+        if status != 0:
+            failures += [f"{mode}/{corner}: {line}" for line in re.findall(r"^FAIL flat_timing .*$", text, re.M)]
         boundary += [match.groups() for match in BOUNDARY.finditer(text) if match.group(1, 2) == (mode, corner)]
         balance += [match.groups() for match in BALANCE.finditer(text) if match.group(1, 2) == (mode, corner)]
 

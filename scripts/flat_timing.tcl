@@ -161,6 +161,28 @@ if {!$ideal_clocks} {
     unset_disable_timing $partition_clock_pins
     set_propagated_clock [all_clocks]
 }
+
+# Clock gates in shift mode
+# test_mode holds every integrated clock gate's test enable (SE) at 1 in shift mode, and
+# OpenSTA then passes no edge through the gate, so the registers behind the gates (9,126
+# in each partition) had no clock arrival and went untimed here. The gate's clock arc is
+# the same whether the test enable or the enable opens it, so at the gates alone the test
+# enable is taken as 0, which leaves the gate timed as in the functional mode; the
+# registers behind it then have their clock, and the gate's enable check is timed at the
+# shift period besides.
+set gate_test_pins {}
+if {$mode eq "shift"} {
+    foreach inst [sta::network_leaf_instances] {
+        if {[string match ICGx* [get_property $inst ref_name]]} {
+            lappend gate_test_pins [get_pins [get_full_name $inst]/SE]
+        }
+    }
+    if {[llength $gate_test_pins] == 0} {
+        error "shift mode: no integrated clock gate found"
+    }
+    set_case_analysis 0 $gate_test_pins
+}
+puts "STEP [llength $gate_test_pins] clock gate test enables taken as 0 in this mode"
 set sta_recovery_removal_checks_enabled 1
 
 puts "STEP constraints read at [expr {[clock seconds] - $started}] s"
@@ -281,7 +303,7 @@ puts "STEP boundary reported at [expr {[clock seconds] - $started}] s"
 # every port path through it by the difference, with the views and flat alike.
 # A register that no clock edge reaches in the mode (in shift mode, with the case
 # analysis set) has infinite arrivals, which stopped the shift runs with a domain error;
-# such pins are counted and printed, and left out of the means.
+# such pins are counted and printed, left out of the means, and fail the session.
 set arrivals {}
 set unclocked 0
 if {$partition_view eq "" && !$ideal_clocks} {
@@ -325,6 +347,10 @@ foreach check {setup hold} {
 }
 if {$unannotated > 0} {
     lappend failed "$unannotated drivers without parasitics"
+}
+# A register that no clock reaches is timed by nothing here.
+if {$unclocked > 0} {
+    lappend failed "$unclocked register clock pins without a clock arrival"
 }
 if {[llength $failed]} {
     puts "FAIL flat_timing $mode $corner: [join $failed {, }]"
