@@ -54,6 +54,8 @@ FAULT_SLOTS = 4
 
 RESULT = r"^bist_netlist run {} status ([0-9a-fx]{{8}}) log_count ([0-9a-fx]{{8}}) log ([0-9a-fx]{{16}}) cycles (\d+)$"
 ARMED = re.compile(r"^fault (\d) armed at (\S+) .* in run (\d+)$", re.M)
+MARCH = re.compile(r"^march (\S+) run (\d+) depth (\d+) march (\d+) further (\d+) addresses (\d+) first_bad (-?\d+) strange (\d+)$", re.M)
+MACROS = 18
 
 
 def bind_macros(text):
@@ -110,9 +112,33 @@ def judge(run, index, slots, output):
     elif (log_count & 0x3FF) != 1 or code != EVENT_BIST or (entry & 0xFF) != count \
             or ((entry >> 8) & 1) != (count == 0) or sequence != 0:
         problem = f"log after the run: LOG_COUNT {log_count:08x}, entry {entry:016x}, not the BIST event alone"
+    if problem is None and run["first"] is None and run["limit"] == 0:
+        problem, march = judge_march(index, output)
+        shown += f"; {march}"
     if problem is not None:
         return f"{problem}: {shown}", shown
     return None, f"{shown} after {result.group(4)} cycles"
+
+
+def judge_march(index, output):
+    """A clean run's operation trace: March C-'s ten operations at every address of every macro."""
+    traces = {path.removesuffix(".trace.report"): (int(depth), int(march), int(further), int(good), int(bad), int(odd))
+              for path, run, depth, march, further, good, bad, odd in MARCH.findall(output) if int(run) == index}
+    if len(traces) != MACROS:
+        return f"{len(traces)} macros traced, expected {MACROS}", ""
+    wrong = [(path, trace) for path, trace in sorted(traces.items())
+             if trace[1] != 10 * trace[0] or trace[3] != trace[0] or trace[4] != -1 or trace[5] != 0]
+    if wrong:
+        path, (depth, march, _, good, bad, odd) = wrong[0]
+        return (f"{len(wrong)} macros without March C- at every address, first {path}: {march} operations "
+                f"for {depth} entries, {good} addresses in order, first other {bad}, {odd} strange cycles"), ""
+    sizes = {}
+    for depth, march, further, *_ in traces.values():
+        sizes.setdefault(depth, []).append(further)
+    parts = [f"{len(further)} macros of {depth} entries with {10 * depth} operations each "
+             f"({min(further)} to {max(further)} more after them up to DONE)"
+             for depth, further in sorted(sizes.items(), reverse=True)]
+    return None, "March C- in order at every address: " + ", ".join(parts)
 
 
 def check(top, partition, build, self_test, timeout, names):

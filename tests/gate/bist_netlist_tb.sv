@@ -101,6 +101,9 @@ module bist_netlist_tb;
   // Index of the BIST run under way, which arms the stuck cells of that run
   int run_index = -1;
 
+  // High from the BIST start to DONE: the macros' operations are traced meanwhile
+  bit trace_on = 1'b0;
+
   task automatic run_limit(input int index, output int limit);
     limit = 0;
     case (index)
@@ -139,9 +142,11 @@ module bist_netlist_tb;
       run_limit(index, limit);
       run_index = index;
       start = cycle;
+      trace_on = 1'b1;
       ahb_write(REG_BIST_CTRL, 32'h100 | 32'(limit[7:0]));
       wait_register(REG_BIST_STATUS, (32'h1 << BIST_BUSY) | (32'h1 << BIST_DONE), 32'h1 << BIST_DONE,
                     "BIST done", bist_status);
+      trace_on = 1'b0;
 
       // The partitions initialize again and the BIST event is logged after that
       wait_register(REG_STATUS, (32'h1 << STATUS_INIT_BUSY) | (32'h1 << STATUS_BIST_BUSY), 32'h0,

@@ -98,6 +98,118 @@ module sram_fault #(
 
 endmodule
 
+// Operation trace of one macro during a BIST run, for the March C- check
+//
+// While the testbench's trace_on is 1 (from the BIST start to DONE), every read
+// and write that reaches the macro's pins is counted for its address. March C-
+// gives each address ten operations in this order: w0; r0, w1; r1, w0; r0, w1;
+// r1, w0; r0, that is write, read, write, read and so on, with the written word
+// alternating between the background and its inverse. When trace_on falls, one
+// line gives the macro's depth, its operations, how many addresses had exactly
+// this sequence as their first ten, and the first address that did not. The
+// operations after an address's first ten (the initialization that follows the
+// run, up to the poll that sees DONE) are counted apart, and so are strange
+// cycles: an unknown address or strobe, or a read and a write together.
+module sram_march_trace #(
+  parameter int WIDTH = 64,
+  parameter int DEPTH = 256
+) (
+  input  logic                     clk,
+  input  logic                     write,
+  input  logic [$clog2(DEPTH)-1:0] write_addr,
+  input  logic [WIDTH-1:0]         data,
+  input  logic [WIDTH-1:0]         mask,
+  input  logic                     read,
+  input  logic [$clog2(DEPTH)-1:0] read_addr
+);
+
+  int unsigned count [DEPTH];
+  bit bad [DEPTH];
+  logic [WIDTH-1:0] background [DEPTH];
+  int unsigned operations;
+  int unsigned strange;
+
+  task automatic clear();
+    operations = 0;
+    strange = 0;
+    for (int index = 0; index < DEPTH; index++) begin
+      count[index] = 0;
+      bad[index] = 1'b0;
+    end
+  endtask
+
+  initial clear();
+
+  // Operation k (from 0) of an address: even ones write, odd ones read; write k
+  // stores the background for k = 0, 4, 8 and its inverse for k = 2, 6. A write
+  // must cover the whole word.
+  task automatic take(input bit is_write, input logic [$clog2(DEPTH)-1:0] addr);
+    int unsigned k;
+    operations++;
+    if ($isunknown(addr)) begin
+      strange++;
+      return;
+    end
+    k = count[addr];
+    if (k < 10) begin
+      if ((k % 2 == 0) != is_write) begin
+        bad[addr] = 1'b1;
+      end else if (is_write) begin
+        if (mask !== '1)
+          bad[addr] = 1'b1;
+        else if (k == 0)
+          background[addr] = data;
+        else if (data !== ((k % 4 == 0) ? background[addr] : ~background[addr]))
+          bad[addr] = 1'b1;
+      end
+    end
+    count[addr] = k + 1;
+  endtask
+
+  // March C- puts one operation a cycle on a macro. The strobes are sampled at
+  // the falling edge, where they stand still for the rising edge that the
+  // macro acts on: at the rising edge itself the netlist's flops change them in
+  // the same time step.
+  always @(negedge clk) begin
+    if (bist_netlist_tb.trace_on === 1'b1) begin
+      if (write === 1'b1 && read === 1'b1) begin
+        operations += 2;
+        strange++;
+      end else if (write === 1'b1) begin
+        take(1'b1, write_addr);
+      end else if (read === 1'b1) begin
+        take(1'b0, read_addr);
+      end else if ($isunknown(write) || $isunknown(read)) begin
+        // (not $isunknown({write, read}): Icarus 13 finds two known zeros unknown there)
+        strange++;
+      end
+    end
+  end
+
+  always @(posedge bist_netlist_tb.trace_on) clear();
+
+  always @(negedge bist_netlist_tb.trace_on) begin : report
+    int good;
+    int first_bad;
+    int unsigned march;
+    good = 0;
+    first_bad = -1;
+    march = 0;
+    for (int index = 0; index < DEPTH; index++) begin
+      march += (count[index] < 10) ? count[index] : 10;
+      if (count[index] >= 10 && !bad[index])
+        good++;
+      else if (first_bad < 0)
+        first_bad = index;
+    end
+    $display("march %m run %0d depth %0d march %0d further %0d addresses %0d first_bad %0d strange %0d",
+             bist_netlist_tb.run_index, DEPTH, march, operations - march, good, first_bad, strange);
+    if (first_bad >= 0)
+      $display("march %m address %0d: %0d operations", first_bad, count[first_bad]);
+  end
+
+endmodule
+
 module fakeram_256x128_fault (
   input  logic         clk,
   input  logic         ce_in,
@@ -125,6 +237,16 @@ module fakeram_256x128_fault (
     .addr_in (addr_in),
     .wd_in   (stuck_data),
     .rd_out  (rd_out)
+  );
+
+  sram_march_trace #(.WIDTH(128), .DEPTH(256)) trace (
+    .clk        (clk),
+    .write      (ce_in & we_in),
+    .write_addr (addr_in),
+    .data       (wd_in),
+    .mask       ('1),
+    .read       (ce_in & ~we_in),
+    .read_addr  (addr_in)
   );
 
 endmodule
@@ -156,6 +278,16 @@ module fakeram_256x64_fault (
     .addr_in (addr_in),
     .wd_in   (stuck_data),
     .rd_out  (rd_out)
+  );
+
+  sram_march_trace #(.WIDTH(64), .DEPTH(256)) trace (
+    .clk        (clk),
+    .write      (ce_in & we_in),
+    .write_addr (addr_in),
+    .data       (wd_in),
+    .mask       ('1),
+    .read       (ce_in & ~we_in),
+    .read_addr  (addr_in)
   );
 
 endmodule
@@ -193,6 +325,17 @@ module fakeregfile_128x64_fault (
     .ren_in    (ren_in),
     .raddr_in  (raddr_in),
     .rdata_out (rdata_out)
+  );
+
+  // The two ports share one clock in the design
+  sram_march_trace #(.WIDTH(64), .DEPTH(128)) trace (
+    .clk        (wclk),
+    .write      (wen_in),
+    .write_addr (waddr_in),
+    .data       (wdata_in),
+    .mask       (wmask_in),
+    .read       (ren_in),
+    .read_addr  (raddr_in)
   );
 
 endmodule
