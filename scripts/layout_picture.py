@@ -22,6 +22,7 @@ view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+view.set_config("ghost-cells-visible", "false")
 
 if "gds_path" in globals():
     # Layer names from the platform's layer map: 'M8 : 80/0' and so on
