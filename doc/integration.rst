@@ -7,14 +7,12 @@ that places it in the processor. They give what the chip needs to place,
 power, clock, reset and test the block, and what its neighbours and firmware
 must do in addition to the port definitions of the interface document.
 
-Layout figures come from the first full pass, whose stages ran between
-commits 9f1ed98 and e98c25c (``runs/first-pass.rst``), or from the
-grid-rebuild study in the specification's Power grid section, which rebuilt
-the grid of commit cfcff4d on copies of that pass's final databases. Slack,
-drops and chain lengths will change with the next full run. Power and drop
-figures count each SRAM at a set power (4.0 mW for a tag bank, 2.5 mW for a
-table or log SRAM, from ``signoff/*.limits.toml``) and are estimates, and
-SRAM timing rests on typical-only views.
+Layout figures come from the release run, one ``make signoff`` of commit
+814b5ba from a clean checkout (``runs/release.rst``), unless a paragraph
+names an earlier run. Power and drop figures count each SRAM at a set power
+(4.0 mW for a tag bank, 2.5 mW for a table or log SRAM, from
+``signoff/*.limits.toml``) and are estimates, and SRAM timing rests on
+typical-only views.
 
 Floorplan
 ---------
@@ -24,7 +22,7 @@ partitions stand in a row along the north edge, unrotated. Each is 149.04 um
 square (146.88 um of core) and its x lies on a 0.432 um grid (8 placement
 sites, 9 M5 tracks), so that its pins meet the top's M5 tracks. Its y of
 46.44 um puts its rows on the top's rows. ``flow/top_floorplan.tcl`` computes
-these positions from the partition's size, and the first pass's final DEF
+these positions from the partition's size, and the release run's final DEF
 holds exactly the values below.
 
 ========================================  ====================  ==============
@@ -142,8 +140,8 @@ M6         0.288 um horizontal straps every 5.4 um across the partition's
 =========  ================================================================
 
 Inside a partition, M5 straps every 5.4 um feed the M1 and M2 rails, and a
-ring and 0.6 um straps feed each SRAM. The top's LEF of the first pass shows
-its supply pins only as the ends of the M8 and M9 straps at the die edge, so
+ring and 0.6 um straps feed each SRAM. The top's LEF shows its supply pins
+only as the ends of the M8 and M9 straps at the die edge (40 nm stubs), so
 the bump map, not the LEF, says where the chip connects.
 
 The static drop limit is 3% per rail at 1.25 times the all-miss workload's
@@ -153,7 +151,7 @@ times the power. The drops are counted from points on the M9 straps under
 each pad, so the bumps and the package are not in them. The specification
 puts the worst bump at 21.1 mA at 1.25 times the power.
 
-Drops measured so far, in % of the supply for VDD and VSS (estimates):
+Drops measured, in % of the supply for VDD and VSS (estimates):
 
 =================================================  ==============  ==============  ==============
 Run                                                In a            Bumps to        In all
@@ -163,18 +161,23 @@ Run                                                In a            Bumps to     
 first pass, sign-off, at the workload's power      0.93 / 0.95     4.50 / 4.14     not summed
 first pass, ``scripts/ir_check.py`` at 1.25 times  1.17 / 1.19     3.43 / 3.11     4.60 / 4.30
 grid-rebuild study at 1.25 times                   0.42 (VDD)      1.95 / 1.83     2.37 (VDD)
+release run, sign-off, at the workload's power     0.332 / 0.332   1.42 / 1.34     not summed
+release run, ``scripts/ir_check.py`` at 1.25 times 0.410 / 0.410   1.752 / 1.593   2.162 / 2.003
+share at 1.25 times the power                      0.625           2.375           3.0
 =================================================  ==============  ==============  ==============
 
-The first pass's sign-off counted the partition at 47.2 mW and the top at
-215.1 mW with its partitions. Its own check counted the top at 178.3 mW
-without the SRAMs' set power, which ``scripts/ir_check.py`` adds since commit
-cfcff4d. The study used sign-off's method and power, and on the first pass's
-grid the same method gave 5.62% and 5.17% from the bumps to the pins. On the
-new grid the study found its worst points at the pins of partitions 1 and 3,
-and it did not record VSS inside a partition. The new grid has not yet been
-through a full run, and ``signoff/hbm_tag_ctrl.sources.toml`` still holds the
-first pass's feed points (130 for each net, one strap under each pad) until
-``make flow-sources`` writes it again from the next final database.
+In the release run sign-off counted the partition at 43.05 mW and the top at
+197.1 mW with its partitions on the workload, and ``scripts/ir_check.py``
+scaled these to 53.81 mW and 246.41 mW. Both feed the top from the points in
+``signoff/hbm_tag_ctrl.sources.toml``, which ``make flow-sources`` writes from
+the bump map and the M9 straps of the final database: a point every 4 um
+along each of the three straps under a pad, 390 for each net. The partition
+is fed from its 28 M6 pin shapes of each net. The peak maps at 1.25 times the
+power are in ``doc/images/ir_125_partition_VDD.png``,
+``ir_125_partition_VSS.png``, ``ir_125_top_VDD.png`` and
+``ir_125_top_VSS.png``. The first pass's rows come from the grid before its
+derivation from the bumps (``runs/first-pass.rst``), the study's from the
+specification's Power grid section.
 
 Clocks
 ------
@@ -198,7 +201,9 @@ run at 10 ns.
 the top's own registers and to each partition's ``clk`` pin, which sits
 within 4 um of the middle of the partition's south edge. Behind that pin the
 partition has a tree of its own, whose insertion its timing view gives as
-clock tree path arcs (330 to 448 ps at the slow corner in the first pass).
+clock tree path arcs (at the slow corner in the release run, 293.6 ps shortest
+and 542.8 ps longest for a rising edge, without derate; sign-off reads the
+mean arrival at the partition's registers as 0.414 ns).
 The top's tree builder treats each partition pin as a sink with the mean of
 that insertion, and puts the top's own registers behind a chain of delay
 buffers that ``flow/cts.tcl`` then cuts back, so that the top's registers and
@@ -206,17 +211,27 @@ the partitions' registers are clocked together (``flow/clock_balance.tcl``).
 At global route the trunk is measured again. A partition that it reaches
 early gets delay buffers in front of its clock pin, just south of it, until
 the pin is within half a buffer of the latest one, and the register chain is
-trimmed once more. In the first pass the trunk reached the partition pins at
-393.5, 319.9, 302.0 and 410.6 ps (partitions 0 to 3, slow corner, global-route
-parasitics), and 1, 4, 4 and 0 buffers of 25.1 ps were added.
+trimmed once more. In the release run the trunk reached the partition pins at
+415.6, 338.0, 323.6 and 404.3 ps (partitions 0 to 3, slow corner, global-route
+parasitics), and 0, 3, 4 and 0 buffers of 25.1 ps were added. On the final
+database with its extracted parasitics and the SDC's derates, the pins' late
+arrivals are 376.0, 375.2, 386.0 and 362.8 ps.
 
-The block's registers therefore see ``clk`` about 0.8 ns after the ``clk``
-port at the slow corner in the first pass (the arrival at the partition pins
-plus the partitions' own insertion). The port budgets below count from that
-mean arrival, so the chip's tree must clock the neighbours' registers at the
-same time. Note that the first pass's slow view of the top gives ``clk`` a
-clock tree path of 259 to 350 ps, which does not agree with these figures.
-It must be checked before the chip's tree is balanced against it.
+The top's own registers see ``clk`` at a mean of 0.693 ns after the ``clk``
+port at the slow corner, 0.516 ns at TT and 0.415 ns at FF (sign-off's mean
+arrival in the release run), and flat timing puts each partition's registers
+28.8 to 40.1 ps later than that at the slow corner. The port budgets below
+count from the top registers' mean arrival, so the chip's tree must clock the
+neighbours' registers at that time. The top's slow view gives ``clk`` clock
+tree path arcs of 297.0 to 366.5 ps, which is not this mean: read on the
+final database without derates, the partition pins arrive from 303.4 ps
+(``u_partition3/clk``), and the top's own registers at a mean of 658 ps and
+at most 755 ps, so the arcs look like the insertion to the partition pins
+alone. The view's setup, hold and clock-to-output arcs are measured from the
+``clk`` port with the propagated tree, so timing against them holds; for
+balancing, use the mean arrival given here, not the clock tree path arcs.
+Why the timing model leaves the top's registers out of those arcs has not
+been settled.
 
 Port budgets
 ------------
@@ -270,11 +285,13 @@ period covers it from the ``rst_n`` pin to the top register that takes the
 credit, 500 ps of it inside the partition, and the bound adds back the mean
 clock arrival from which the pin's input delay counts.
 
-In the first pass the partition missed setup by 2.1 ps and hold by 0.3 ps,
-and the top missed setup by 62.2 ps on 20 endpoints with no ECO repair, worst
-``bist_addr[6]`` into partition 3. Flat timing of both netlists missed by
-218.3 ps into partition 3, and the port stages under the partitions were
-added after that run to answer it.
+In the release run the partition met setup by 5.6 ps and hold by 5.2 ps in
+every mode, and the top met them by 5.4 ps and 5.9 ps with the partitions as
+their timing views. Flat timing of both netlists with both levels'
+parasitics met every mode at both corners, by 5.4 ps of setup at the slow
+corner and 2.5 ps of hold at the fast one. These are thin margins: a chip
+that adds jitter beyond the uncertainty above, or clocks the block's
+neighbours away from the mean arrival, eats into them first.
 
 Resets
 ------
@@ -397,11 +414,11 @@ In test mode the reset synchronizers pass their reset input straight
 through and every clock gate is open. Each chain holds the flops of one clock:
 
 ================  ========  ==========================  =============================
-Chains            Clock     Flops in the first pass     Ports
+Chains            Clock     Flops (release run)         Ports
 ================  ========  ==========================  =============================
-0 to 15           ``clk``   2,992 or 2,993              south edge, under partition
-                                                        ``n`` for chains 4n to 4n+3
-16, 17            ``clk``   2,706 each                  west edge
+0 to 15           ``clk``   2,994 or 2,995, all in the  south edge, under partition
+                            partition                   ``n`` for chains 4n to 4n+3
+16, 17            ``clk``   2,855 each                  west edge
 18                ``hclk``  117                         west edge
 19                ``tck``   72                          west edge
 ================  ========  ==========================  =============================
@@ -422,8 +439,15 @@ by a write of ``BIST_CTRL`` or through the TAP (instruction ``BIST``, code
 1000, with bit 31 of the shifted-in value set and the fail limit in bits
 [7:0]). A start is refused while ``CTRL.ENABLE`` is 1, which is its reset
 value, and the TAP cannot write it, so a tester that uses the TAP needs one
-AHB write of ``CTRL`` after the release and the initialization. A run takes
-about 2,600 cycles and is followed by the initialization (about 270 cycles).
+AHB write of ``CTRL`` after the release and the initialization. A run gives
+each macro March C-'s 10N operations (2,560 for a 256-entry macro, 1,280 for a
+128-entry one, all macros side by side) and is followed by the
+initialization (about 270 cycles). In the release run's netlist simulation
+(``scripts/bist_netlist.py``) a clean run took 3,020 ``clk`` cycles from the
+AHB write that starts it to the poll that sees ``DONE``. A fail limit stops
+the run once that many fails are counted, but operations already in flight
+still report: with a stuck bit at every address from 0x80 of one macro, a
+limit of 5 ended with a count of 10.
 The result is read from ``BIST_STATUS`` or captured in the TAP's BIST
 register, whose fields and the macro numbers are listed in the interface
 document. The TAP's ``IDCODE`` is ``0x1DA7A0E1``.
@@ -439,8 +463,9 @@ several of the usual decks and rules. The chip's own checks must cover these:
   included, for opens, shorts, ports and wells. No device is extracted and
   nothing is compared at transistor level.
 * DRC. The kit has no sign-off DRC deck either. Sign-off runs the flow's
-  KLayout deck on sampled windows, 45 of the partition's 225 and 273 of the
-  top's 1,365 in the first pass.
+  KLayout deck on sampled windows of 10 um, 45 of the partition's 225 and
+  273 of the top's 1,365, and found no marker beyond the rules that stock
+  blocks break in the release run. The other windows have not been checked.
 * Antennas. The kit's technology LEF has no antenna rules, and the block's
   LEF has no antenna data on its pins, so the antenna check finds nothing
   because it has nothing to check.
@@ -460,8 +485,13 @@ Hand-off views
 ``make handoff`` copies the views of both levels into
 ``build/handoff/tag_partition/`` and ``build/handoff/hbm_tag_ctrl/``, named
 after the level. It builds whatever is out of date first, and refuses views
-made from anything but the final database. The first pass's hand-off is the
-only one made so far.
+made from anything but the final database. The release run wrote the
+hand-off described here, and ``make handoff-readback``
+(``scripts/handoff_readback.py``) read it back: every LEF, Liberty view,
+SPEF and SDC reads without a warning about unannotated nets or unmatched
+objects, and each GDS loads with the LEF-defined layers, but the check fails
+because the 18 SRAM instances' cells are empty in both GDS files (the kit
+ships no layout for them), which ``signoff/pending`` keeps open.
 
 .. list-table::
    :header-rows: 1

@@ -212,6 +212,26 @@ views, so slack near the macros is an estimate.
      - not run again
      - 0 after the ECO's routing
      - 31,917 placed; SIGNOFF PASS
+   * - release run, partition
+     - 814b5ba
+     - ``tag_partition``
+     - sign-off, ``--release``
+     - +5.6 (sign-off)
+     - 0
+     - +5.2 ps (sign-off, FF)
+     - 0 (global route)
+     - 0 after routing and ECO
+     - 2,695 hold cells at the tree stage, 53,122 placed, 524,003 um routed; SIGNOFF PASS, release PASS
+   * - release run, top
+     - 814b5ba
+     - ``hbm_tag_ctrl``
+     - sign-off, ``--release``
+     - +5.4 (sign-off)
+     - 0
+     - +5.9 ps (sign-off, FF)
+     - 0 (global route)
+     - 0 after routing and ECO
+     - 3,016 hold cells at the tree stage, 31,917 placed; SIGNOFF PASS, release PASS
 
 The clean-checkout CI run of 01c795b, after the deadlock fix in 8e576d1, placed
 the partition at -3.0 ps worst slack (within the 50 ps goal); the top was not
@@ -244,5 +264,9 @@ Records:
   global-route parasitics, and one ``make signoff`` of both levels from a clean
   checkout, with stage wall times, both levels' sign-off and the project's
   own checks.
+* ``release.rst``: the release run, one ``make signoff`` of commit 814b5ba from
+  a clean checkout, both levels' sign-off and ``--release`` runs, the project's
+  own checks, the hand-off views read back, memory BIST on the final netlists
+  and the pictures.
 * ``signoff.csv``: sign-off's figures of the recorded runs (written by
   ``signoff run --record``).

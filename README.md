@@ -10,31 +10,51 @@ firmware clears it. The block is built in ASAP7 at 1.0 GHz as four hardened
 partitions (`tag_partition`) under a top (`hbm_tag_ctrl`) with 18 SRAM
 macros.
 
-![Routed partition](doc/images/tag_partition_final.png)
+![The routed block, M7 to M9 straps left out](doc/images/hbm_tag_ctrl_small.png)
 
-The routed top is in `doc/images/hbm_tag_ctrl_final.png`, and the static drop
-maps of both levels at 1.25 times the workload's power in
-`doc/images/ir_125_*.png`. The partition's picture comes from the clean
-`make signoff` of `runs/make-signoff.rst` (commit 46d1bdf); the top's picture
-and the drop maps come from the earlier full run (`runs/signoff-run.rst`) and
-have not been drawn again.
+The picture is the release run's final GDS of the whole block, 642 by 205 um,
+with the top's M8 and M9 supply straps left out: the four partitions along
+the north edge, each with its two tag banks and two tables, and the top's own
+logic and the two log SRAMs in the south strip. Larger pictures of each level
+and the static drop maps are in `doc/images/`.
 
-Both levels pass sign-off: **SIGNOFF PASS** for `tag_partition` and for
-`hbm_tag_ctrl` (`runs/make-signoff.rst`). One `make signoff` from a clean
-checkout (flow of commit 46d1bdf) built both levels; the partition's sign-off
-of that build passed once two stale rows of `signoff/pending` were removed,
-and the top's failed on three output slews of 0.325 to 0.329 ns against
-0.32 ns, so its ECO, final stage and views ran again on commit a2a78bd, which
-upsizes such drivers, and its sign-off then passed. The project's own checks
-pass: flat timing in every mode at both corners on the final databases; IR at
-1.25 times the power, four-state reset, memory BIST and scan shift on the
-final netlists, and the floorplan and scan checks, on the make target's
-databases, whose top differs from the final one in three inverters' drive. The
-hand-off readback fails: it finds the SRAM cells empty in both GDS files,
-because the kit has no layout for them.
-What stays open is in `signoff/pending`: that readback and a surviving mutant
-at the top (bit 21 of a statistics counter, above the mutant threshold). The
-release run (`signoff run --release`) has not been made.
+## Status: release 1.0
+
+Both levels are signed off. The release run (`runs/release.rst`) was one
+`make signoff RECORD=1` on a clean clone of commit 814b5ba with an empty
+`build/`, on this machine (15 cores), from 06:37 to 10:16 UTC on 2026-12-23:
+**SIGNOFF PASS** for `tag_partition` (27 items) and for `hbm_tag_ctrl` (28
+items), and `signoff run --release` on the same build gave **SIGNOFF PASS** under the
+release bars at both levels. The project's own checks pass on that build: flat timing of both
+netlists in every mode at both corners, IR at 1.25 times the workload's power,
+four-state reset, memory BIST and scan shift on the final netlists, and the
+floorplan and scan checks.
+
+What stays open is in `signoff/pending`: the hand-off readback fails because
+the 18 SRAM instances' cells are empty in the GDS of both levels (the kit
+ships no layout for the SRAM macros); every LEF, Liberty view, SPEF and SDC
+reads back.
+
+Known weaknesses, none of which fails a check:
+
+- Timing margins are thin: +5.6 ps setup and +5.2 ps hold in the partition,
+  +5.4 ps and +5.9 ps at the top, +2.5 ps of hold in flat timing; the top's
+  worst output slew is 0.3183 ns against 0.32 ns.
+- At the top, bit 21 of a statistics counter stuck at 0 survives the mutant
+  runs: no bench run counts to 2^21 (29 of 30 caught, above the bar of 26).
+- The top's clock balance at global routing runs a second full global route in
+  one session, which leaves about 1,000 pins without routes for its repair
+  rounds (EST-0026); the partition's balance edits inside incremental routes
+  instead.
+- The top's Liberty views give `clk` clock tree path arcs of about 0.3 ns that
+  match the partition pins rather than the top's registers (mean 0.693 ns at
+  SS); the integration notes give the figure to balance against.
+- A BIST fail limit stops the run, but operations already in flight still
+  report, so the count can pass the limit (a limit of 5 ended at 10 with a
+  fault at every address from 0x80).
+- DRC runs on a sample of windows (45 of 225 in the partition, 273 of 1,365
+  at the top); ASAP7 has no LVS deck, no antenna rules and no current-density
+  rules, and the SRAMs' timing and power are typical-only estimates.
 
 How it got here: a first full pass took both levels to GDS and sign-off
 (`runs/first-pass.rst`); a second pass went after each class of miss at its
@@ -44,41 +64,40 @@ register stages for the buses from the top's west end, a pipelined reset, a
 synchronized TAP reset, word-only AHB transfers, port registers at the
 partition's edge; the RTL changes after freeze are listed in the
 specification); a full run from an empty build folder (`runs/signoff-run.rst`)
-and the closure work on its misses (`runs/closure-run.rst`) followed. The last
-cause, port registers that drifted from the mean clock arrival once routed,
-was fixed by balancing the partition's register tree on global-route
-parasitics, and both levels were then built by one `make signoff` from a
-clean checkout (`runs/make-signoff.rst`).
+and the closure work on its misses (`runs/closure-run.rst`) followed; the port
+registers were then balanced on global-route parasitics and both levels built
+by one `make signoff` (`runs/make-signoff.rst`), and the release run repeated
+it from a clean checkout.
 
 ## Targets and results
 
-Figures come from the clean `make signoff` of `runs/make-signoff.rst` (flow of
-commit 46d1bdf; the partition's sign-off repeated on c6c5cb5's pending list;
-the top's ECO and sign-off on a2a78bd), with sign-off's figures in `runs/signoff.csv`, unless a row names
-another run. Timing is sign-off's, on the routed and extracted layout, at SS
-0.63 V 100 C for setup and FF for hold; SRAM arcs come from typical-only views
-and are estimates, and so are the SRAM shares of power and drop.
+Every figure comes from the release run of commit 814b5ba (`runs/release.rst`),
+with sign-off's figures in `runs/signoff.csv`, unless a row names another run.
+Timing is sign-off's, on the routed and extracted layout, at SS 0.63 V 100 C
+for setup and FF for hold; SRAM arcs come from typical-only views and are
+estimates, and so are the SRAM shares of power and drop.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.0 ns at SS, 0.63 V, 100 C | partition +5.6 ps in every mode; top +5.4 ps in every mode | `signoff run` (slack) |
-| Hold | 10 ps uncertainty at FF | partition +5.2 ps; top +5.9 ps in every mode | `signoff run` (slack) |
-| Port register skew | 5% of the period from the mean clock arrival | partition 0.0359 ns at SS, 0 of 448 port registers over 0.05 ns | `signoff run` (clocks) |
-| Clock pin slew | 60 ps at TT | partition 42.4 ps | `signoff run` (clocks) |
+| Core clock | 1.0 ns at SS, 0.63 V, 100 C | partition +5.6 ps in func and bist; top +5.4 ps in every mode | `signoff run` (slack) |
+| Hold | 10 ps uncertainty at FF | partition +5.2 ps; top +5.9 ps, in every mode | `signoff run` (slack) |
+| Port register skew | 5% of the period from the mean clock arrival | partition 0.0359 ns at SS (0 of 448 port registers over 0.05 ns); top 0.0356 ns on `clk` (0 of 232 over) | `signoff run` (clocks) |
+| Clock pin slew | 60 ps at TT | partition 42.4 ps, top 35.5 ps | `signoff run` (clocks) |
 | Unloaded latency | at most 11 cycles | exactly 10, asserted for every op, port, partition and bank | bench `test=pipeline` |
 | Miss throughput | at least 1.99 requests a cycle | 2.0 | bench `test=workload` |
 | Hit throughput | at least 0.99 lookups a cycle | 1.0 (also at merge-buffer depths 16 and 32, earlier run) | bench `test=hit`, `scripts/throughput_depths.py` |
 | Partition size | about 24,000 cells (estimate), ceiling 48,000 | 46,402 synthesized with scan, 53,122 placed and routed | `signoff run` (size, placement) |
 | Top's own size | about 14,000 cells (estimate), ceiling 28,000 | 26,922 synthesized, 31,917 placed and routed, besides the four partitions | `signoff run` (size, placement) |
-| Partition outline | near square, 52% utilization | 146.88 um core (149.04 um die, 22,213 um2), 57.4% routed | `signoff run` (placement) |
-| Top outline | about 3:1, channels at most 12 um | 642.168 x 204.660 um (3.1:1), channels 11.664 um | `scripts/check_floorplan.py` |
+| Partition outline | near square, 52% utilization; goal 22,213 um2 | 146.88 um core (149.04 um die, 22,213 um2), 57.4% routed | `signoff run` (placement, goals) |
+| Top outline | about 3:1, channels at most 12 um; goal 131,427 um2 | 642.168 x 204.660 um (131,426 um2, 3.1:1), channels 11.664 um | `scripts/check_floorplan.py`, `signoff run` (goals) |
 | M6 left to the top | one third of the tracks | 35.6% of the tracks in 27 stripes; 35.9% free of partition wires after routing | `scripts/check_floorplan.py --routed` |
 | SLVT share | at most 35% of cells | 5.2% (partition), 4.7% (top) | `scripts/check_floorplan.py --routed` |
-| Static IR | 3% per rail at 1.25 times the all-miss power | at the workload's power, partition 0.332% on each rail against its 0.5% share, top 1.42% / 1.34% against its 1.9%; the project's own check at 1.25 times the power gives 0.410% in the partition (share 0.625%), 1.75% / 1.59% from the bumps to its pins (2.375%) and 2.16% / 2.00% in all (3%) | `signoff run` (ir), `scripts/ir_check.py` |
+| Static IR | 3% per rail at 1.25 times the all-miss power | at the workload's power, partition 0.332% on each rail against its 0.5% share, top 1.42% / 1.34% against its 1.9%; the project's own check at 1.25 times the power gives 0.410% in the partition (share 0.625%), 1.752% / 1.593% from the bumps to its pins (2.375%) and 2.162% / 2.003% in all (3%) | `signoff run` (ir), `scripts/ir_check.py` |
 | Power | (no limit) | partition 43.05 mW, top 197.1 mW with its partitions, on the workload (estimates: the SRAMs' power is the specification's figure) | `signoff run` (power) |
+| Memory BIST | March C- on all 18 macros | every macro gets 10N operations in March C- order at every address (2,560 for the ten 256-entry macros, 1,280 for the eight 128-entry ones), clean run passes in 3,020 cycles; stuck cells found with their macro and first address; limits of 2 and 18 stop at exactly 2 and 18 fails | `scripts/bist_netlist.py` on the final netlists |
 | Mutants | 85% of 30, 70% of 20 in control | partition 30/30 and 20/20; top 29/30 and 20/20 | `signoff run` (mutants) |
 | Coverage | 90% of lines and branches | partition 100% of lines, 99.7% of branches; top 99.7% of lines, 99.5% of branches (reasoned exclusions listed by sign-off) | `signoff run` (coverage) |
-| Flat timing | boundary paths met flat, every mode | every mode at both corners: +5.4 ps setup (SS), +2.5 ps hold (FF) | `scripts/flat_timing.py` |
+| Flat timing | boundary paths met flat, every mode | every mode at both corners, every register clocked: +5.4 ps setup (SS), +2.5 ps hold (FF) | `scripts/flat_timing.py` |
 
 The whole block comes to 244,405 placed cells (four partitions of 53,122 and
 the top's own 31,917, as sign-off's placement check counts them), against the
