@@ -102,7 +102,7 @@
       "+test=registers",
       "+test=bist",
       "+test=resets",
-      "+test=buckets,updates",
+      "+test=buckets,updates,writeback_order",
       "+test=ahb_transfers,backpressure",
       "+test=tap_reset,bist_during_op,bist_op_order"
     ],

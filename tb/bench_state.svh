@@ -122,6 +122,7 @@ typedef struct {
   logic [7:0]  mask;
   longint      due;
   bit          paired;
+  longint      evict_cycle;
 } writeback_t;
 
 command_t commands [$];
@@ -140,6 +141,7 @@ typedef struct {
   logic [7:0] mask;
   logic [1:0] way;
   longint     cycle;
+  longint     evict_cycle;
 } readout_t;
 
 // Memory contents
@@ -153,6 +155,9 @@ readout_t readouts [int][$];
 
 // Writebacks sent and not yet reported, per line
 int writebacks_open [logic [32:0]];
+
+// Cycles at which a command that reads or writes DDR5 issued, per line
+longint ddr_access_cycles [logic [32:0]][$];
 
 // Completion tags in use, per partition
 bit tag_busy [4][64];
@@ -179,6 +184,7 @@ logic [7:0]  pch_cpl_mask_next   [8];
 writeback_t  ddr_queue       [4][$];
 writeback_t  ddr_work        [4][$];
 logic [30:0] ddr_report_queue [4][$];
+longint      ddr_report_evict [4][$];
 int          ddr_wbc_credits [4];
 int          ddr_latency     [4];
 bit          ddr_hold        [4];
@@ -189,6 +195,9 @@ bit          ddr_report_hold  [4];
 int          ddr_release_seq  [4];
 int          ddr_release_delay [4];
 logic [30:0] ddr_release_line [4];
+
+// Reports to let out while the others are held, each once DDR5 has it
+logic [30:0] ddr_release_now  [4][$];
 
 logic        ddr_wb_credit_next  [4];
 logic        ddr_wbc_valid_next  [4];

@@ -369,6 +369,7 @@ module hbm_tag_ctrl_tb;
     `include "test_backpressure.svh"
     `include "test_bist_during_op.svh"
     `include "test_bist_op_order.svh"
+    `include "test_writeback_order.svh"
   endclass
 
   `include "bench_processes.svh"
@@ -466,7 +467,7 @@ module hbm_tag_ctrl_tb;
     foreach (names[i])
       case (names[i])
         "workload", "hit", "pipeline", "poison", "buckets", "ahb_transfers", "tap_reset", "backpressure",
-        "bist_during_op":
+        "bist_during_op", "writeback_order":
           watchdog_ns += 20_000.0 * period_ns;
         "errors", "resets", "updates": watchdog_ns += 30_000.0 * period_ns;
         "firmware": watchdog_ns += 40_000.0 * period_ns;
@@ -500,6 +501,7 @@ module hbm_tag_ctrl_tb;
         "backpressure":   bench::run_backpressure();
         "bist_during_op": bench::run_bist_during_op();
         "bist_op_order":  bench::run_bist_op_order();
+        "writeback_order": bench::run_writeback_order();
         default:          bench::bench_fail($sformatf("unknown test %s", test_name));
       endcase
     end

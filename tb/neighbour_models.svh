@@ -30,18 +30,21 @@ static function void models_reset();
     ddr_queue[n].delete();
     ddr_work[n].delete();
     ddr_report_queue[n].delete();
+    ddr_report_evict[n].delete();
     ddr_wbc_credits[n] = DDR_WBC_CREDITS;
     ddr_wb_credit_next[n] = 1'b0;
     ddr_wbc_valid_next[n] = 1'b0;
     ddr_wbc_addr_next[n] = '0;
     ddr_report_hold[n] = 1'b0;
     ddr_release_seq[n] = -1;
+    ddr_release_now[n].delete();
   end
   for (int part = 0; part < 4; part++)
     for (int tag = 0; tag < 64; tag++)
       tag_busy[part][tag] = 1'b0;
   readouts.delete();
   writebacks_open.delete();
+  ddr_access_cycles.delete();
 endfunction
 
 static function void models_set_latency(input int pch_cycles, input int ddr_cycles);
@@ -117,12 +120,12 @@ static function void pch_receive(input int k);
     tag_busy[command.part][command.tag] = 1'b1;
   end
 
-  // A line read from or written to DDR5 must not have a writeback in flight
+  // A line read from or written to DDR5 must wait for every writeback of the
+  // line whose readout issued ahead of it. That writeback's report is checked
+  // against the cycles kept here, since it may not have reached DDR5 yet.
   if (command.op == CMD_MISS || command.op == CMD_UNC_RD || command.op == CMD_UNC_WR) begin
     key = memory_key(command.part, command.addr);
-    if (writebacks_open.exists(key))
-      bench_check(writebacks_open[key] == 0,
-                  $sformatf("%s: issued while a writeback of the line is not reported", where));
+    ddr_access_cycles[key].push_back(cycle);
   end
 
   pch_queue[k].push_back(command);
@@ -149,6 +152,7 @@ static function void pch_execute(input int k, input command_t command);
     readout.mask = hbm_mask[command.part][set][way];
     readout.way = command.way;
     readout.cycle = cycle;
+    readout.evict_cycle = command.cycle;
     readouts[command.part * 512 + set].push_back(readout);
   end
 
@@ -255,6 +259,7 @@ static function void ddr_receive(input int n);
   writeback.mask = ddr_wb_mask[n];
   writeback.due = 0;
   writeback.paired = 1'b0;
+  writeback.evict_cycle = 0;
   writebacks.push_back(writeback);
   last_activity = cycle;
   if (trace)
@@ -278,11 +283,18 @@ static function void ddr_receive(input int n);
               $sformatf("ddr%0d: %0d writebacks held, more than its credits", n, ddr_queue[n].size()));
 endfunction
 
-// While reports are held, the one named by ddr_release_line goes out so
+// While reports are held, the first line of ddr_release_now goes out as
+// soon as its report is queued, and the one named by ddr_release_line so
 // that its wbc edge comes ddr_release_delay cycles after the acceptance of
 // request ddr_release_seq
 static function int ddr_release_index(input int n);
   int seq;
+  if (ddr_release_now[n].size() != 0 && ddr_wbc_credits[n] > 0)
+    foreach (ddr_report_queue[n][i])
+      if (ddr_report_queue[n][i] == ddr_release_now[n][0]) begin
+        void'(ddr_release_now[n].pop_front());
+        return i;
+      end
   seq = ddr_release_seq[n];
   if (seq < 0 || !requests[seq].accepted || cycle + 1 != requests[seq].accept_cycle + ddr_release_delay[n])
     return -1;
@@ -328,6 +340,7 @@ static function void ddr_step(input int n);
       if (readouts.exists(bucket) && readouts[bucket].size() != 0) begin
         readout = readouts[bucket].pop_front();
         ddr_work[n][i].paired = 1'b1;
+        ddr_work[n][i].evict_cycle = readout.evict_cycle;
         ddr_work[n][i].due = cycle + ddr_latency[n];
         if (readout.poison)
           bench_check(ddr_work[n][i].poison && (ddr_work[n][i].mask & readout.mask) == readout.mask,
@@ -342,12 +355,15 @@ static function void ddr_step(input int n);
     key = memory_key(n, writeback.addr);
     ddr_store[key] = {writeback.poison, writeback.mask};
     ddr_report_queue[n].push_back(writeback.addr);
+    ddr_report_evict[n].push_back(writeback.evict_cycle);
   end
 
   pick = ddr_report_hold[n] ? ddr_release_index(n) : 0;
   if (ddr_report_queue[n].size() != 0 && ddr_wbc_credits[n] > 0 && pick >= 0) begin
     writeback.addr = ddr_report_queue[n][pick];
+    writeback.evict_cycle = ddr_report_evict[n][pick];
     ddr_report_queue[n].delete(pick);
+    ddr_report_evict[n].delete(pick);
     writeback.cycle = cycle + 1;
     writeback.part = n;
     writeback_reports.push_back(writeback);
@@ -356,6 +372,11 @@ static function void ddr_step(input int n);
     ddr_wbc_addr_next[n] = writeback.addr;
     key = memory_key(n, writeback.addr);
     writebacks_open[key] = writebacks_open[key] - 1;
+    if (ddr_access_cycles.exists(key))
+      foreach (ddr_access_cycles[key][i])
+        bench_check(ddr_access_cycles[key][i] <= writeback.evict_cycle,
+                    $sformatf("ddr%0d: a command of %h issued at cycle %0d, while the writeback read out at cycle %0d was not reported",
+                              n, writeback.addr, ddr_access_cycles[key][i], writeback.evict_cycle));
     if (trace)
       $display("trace %0d: ddr%0d report %h", cycle, n, writeback.addr);
     last_activity = cycle;

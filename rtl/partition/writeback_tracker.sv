@@ -41,6 +41,12 @@ module writeback_tracker
 
   localparam int unsigned ENTRIES = WB_TRACKER_ENTRIES;
   localparam int unsigned INDEX_BITS = $clog2(ENTRIES);
+  localparam int unsigned PAIRS = ENTRIES * (ENTRIES - 1) / 2;
+
+  // Position of the pair of entries i < j in the age bits
+  function automatic int unsigned pair(int unsigned i, int unsigned j);
+    return i * ENTRIES - i * (i + 1) / 2 + j - i - 1;
+  endfunction
 
   logic [ENTRIES-1:0]    valid_q;
   logic [ENTRIES-1:0]    record_q;
@@ -57,7 +63,10 @@ module writeback_tracker
   logic [ENTRIES-1:0]    wbc_match_q;
   logic [BUCKET_BITS-1:0] wbc_bucket_q;
   logic [ENTRIES-1:0]    wbc_live;
+  logic [ENTRIES-1:0]    wbc_has_older;
   logic [ENTRIES-1:0]    wbc_pick;
+  logic [PAIRS-1:0]      older_q;
+  logic [ENTRIES-1:0]    older [ENTRIES];
   logic [ENTRIES-1:0]    wbc_others;
   logic                  wbc_hit;
   logic                  pick_record;
@@ -89,19 +98,22 @@ module writeback_tracker
     end
   end
 
-  // Two writebacks of one line can be outstanding. We free the lowest
-  // matching entry and move its record flag to the others, so the record is
-  // released only with the last writeback of the line. An entry freed by the
-  // wbc just before drops out of the registered match here.
+  // Several writebacks of one line can be outstanding, and DDR5 reports them
+  // in the order it received them, which is allocation order. So a wbc frees
+  // the oldest matching entry, and its record flag moves to the younger ones:
+  // the record is released only with the last writeback of the line. A
+  // command held at its queue's head waits for exactly the entries that
+  // matched at its verdict, so freeing a younger entry first would hang it.
+  // An entry freed by the wbc just before drops out of the registered match.
   assign wbc_live = wbc_match_q & valid_q;
 
-  priority_pick #(
-    .WIDTH(ENTRIES)
-  ) u_wbc_pick (
-    .request(wbc_live),
-    .onehot (wbc_pick),
-    .index  ()
-  );
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      wbc_has_older[i] = |(wbc_live & older[i]);
+    end
+  end
+
+  assign wbc_pick = wbc_live & ~wbc_has_older;
 
   assign wbc_others = wbc_live & ~wbc_pick;
   assign wbc_hit = |wbc_live;
@@ -127,8 +139,38 @@ module writeback_tracker
     end
   end
 
-  // Record flags and wbc matches are read only together with valid_q, so
-  // they need no reset.
+  // Age matrix: older[i][j] is set when entry j was allocated before entry
+  // i. One bit is stored for each pair i < j, and older[j][i] is its
+  // inverse. An allocated entry is younger than every other, valid or not,
+  // so the bit between two valid entries always follows their allocations.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      for (int j = i + 1; j < ENTRIES; j++) begin
+        if (alloc_onehot[i]) begin
+          older_q[pair(i, j)] <= 1'b1;
+        end else if (alloc_onehot[j]) begin
+          older_q[pair(i, j)] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      for (int j = 0; j < ENTRIES; j++) begin
+        if (i < j) begin
+          older[i][j] = older_q[pair(i, j)];
+        end else if (i > j) begin
+          older[i][j] = ~older_q[pair(j, i)];
+        end else begin
+          older[i][j] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // Record flags, ages and wbc matches are read only together with valid_q,
+  // so they need no reset.
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
       if (alloc_onehot[i]) begin
