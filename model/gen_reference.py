@@ -416,8 +416,8 @@ def double_bit_error(sequence):
     outcome = sequence.firmware(tm.FW_INVAL_WAY, 3, 61, 2)
     assert not outcome.writebacks
     sequence.firmware(tm.FW_QCLEAR, 3, 61)
-    expect(sequence.read(broken), "way 2 free again", hit=False, op=tm.OP_MISS, way=2,
-           poison=False)
+    expect(sequence.read(broken), "dirty broken way kept", hit=False, op=tm.OP_UNC_RD,
+           poison=True, mask=0xFF)
 
     sequence.comment("double-bit error in a set whose other way hits")
     sequence.firmware(tm.FW_INJECT, 3, 61, 0, (1 << 3) | (1 << 30))
@@ -426,8 +426,19 @@ def double_bit_error(sequence):
            mask=0xFF)
     sequence.firmware(tm.FW_INVAL_WAY, 3, 61, 0)
     sequence.firmware(tm.FW_QCLEAR, 3, 61)
-    expect(sequence.read(beside), "uncached write reached DDR5", hit=False, op=tm.OP_MISS, way=0,
-           poison=True, mask=0x24)
+    expect(sequence.read(beside), "clean broken way gone, dirty one kept", hit=False,
+           op=tm.OP_UNC_RD, poison=True, mask=0xFF)
+
+    sequence.comment("double-bit error in a clean way, invalidated")
+    clean = line(3, 63, 0xD10)
+    sequence.read(clean)
+    sequence.firmware(tm.FW_INJECT, 3, 63, 0, 0b11)
+    expect(sequence.read(clean), "clean broken way", hit=False, op=tm.OP_UNC_RD, poison=True,
+           mask=0xFF)
+    sequence.firmware(tm.FW_INVAL_WAY, 3, 63, 0)
+    sequence.firmware(tm.FW_QCLEAR, 3, 63)
+    expect(sequence.read(clean), "clean broken way free again", hit=False, op=tm.OP_MISS, way=0,
+           poison=False)
 
 
 def round_robin(sequence):
@@ -520,6 +531,8 @@ def uncached_write_clears_record(sequence):
     expect(sequence.write(target, True, 0x0C), "poisoned write miss", hit=False, op=tm.OP_WR,
            way=0)
     expect(sequence.read(target), "read back poisoned", hit=True, poison=True, mask=0x0C)
+    outcome = sequence.firmware(tm.FW_FLUSH_WAY, 1, 120, 0)
+    assert outcome.writebacks
     sequence.firmware(tm.FW_INJECT, 1, 120, 0, (1 << 7) | (1 << 19))
     expect(sequence.write(target), "clean write beside its own UE way", hit=False,
            op=tm.OP_UNC_WR)

@@ -400,10 +400,13 @@ class Partition:
         dirty = self.dirty_bits(set_index)
         result = way.decode()
 
+        # A dirty uncorrectable way holds a line that nothing can name, so it
+        # stays, and every later miss in the set is answered poisoned
         if result == UNCORRECTABLE:
-            if invalidate:
+            if invalidate and not dirty[way_index]:
                 row[way_index] = Way()
-                dirty[way_index] = False
+                self.scrub_row(set_index, outcome)
+            elif invalidate:
                 self.scrub_row(set_index, outcome)
             return
 

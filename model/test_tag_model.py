@@ -259,6 +259,7 @@ class PoisonTest(ModelCase):
         partition = self.partition(1)
         line = (1, 120, 0x1200)
         self.write(*line, True, 0x0C)
+        self.model.firmware(tm.FW_FLUSH_WAY, 1, 120, 0)
         self.model.firmware(tm.FW_INJECT, 1, 120, 0, 0b11)
         outcome = self.write(*line)
         self.assertCommand(outcome, tm.OP_UNC_WR)
@@ -351,7 +352,26 @@ class TagErrorTest(ModelCase):
 
         outcome = self.model.firmware(tm.FW_INVAL_WAY, 3, 61, 2)
         self.assertEqual(outcome.writebacks, [])
-        self.assertEqual(partition.row(61)[2], tm.Way())
+        self.assertEqual(partition.row(61)[2], broken)
+        self.assertTrue(partition.dirty_bits(61)[2])
+
+        self.model.firmware(tm.FW_QCLEAR, 3, 61)
+        outcome = self.read(3, 61, 0xD02)
+        self.assertCommand(outcome, tm.OP_UNC_RD)
+        self.assertResponse(outcome, hit=False, poison=True, mask=0xFF)
+        self.assertTrue(partition.is_quarantined(61))
+
+    def test_inval_way_of_clean_uncorrectable_way(self):
+        partition = self.partition(3)
+        self.read(3, 63, 0xD10)
+        self.model.firmware(tm.FW_INJECT, 3, 63, 0, 0b11)
+        outcome = self.model.firmware(tm.FW_INVAL_WAY, 3, 63, 0)
+        self.assertEqual(outcome.writebacks, [])
+        self.assertEqual(partition.row(63)[0], tm.Way())
+        self.model.firmware(tm.FW_QCLEAR, 3, 63)
+        outcome = self.read(3, 63, 0xD10)
+        self.assertCommand(outcome, tm.OP_MISS)
+        self.assertResponse(outcome, hit=False, poison=False, mask=0)
 
     def test_write_miss_beside_uncorrectable_way_keeps_own_poison(self):
         self.read(3, 62, 0xE00)

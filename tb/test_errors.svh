@@ -178,8 +178,9 @@ static task run_errors();
   read_line(1, line_a, seq);
   expect_response(seq, 1'b0, 1'b1, 8'hFF, "corrupted way after a scrub of its row");
 
-  // Invalidating the corrupted way sends no writeback; the dirty data of A
-  // is lost with it
+  // A holds the only copy of its last write and its tag can't be named, so
+  // invalidating the corrupted way leaves it as it is: no writeback, and
+  // every later miss in the set is poisoned, also after QCLEAR
   wait_quiet(30);
   mark = commands.size();
   writeback_mark = writebacks.size();
@@ -187,18 +188,17 @@ static task run_errors();
   wait_quiet(30);
   for (int i = mark; i < commands.size(); i++)
     bench_check(!(commands[i].part == part && int'(commands[i].addr[8:0]) == set),
-                $sformatf("invalidate of a corrupted way: %s sent", op_name(commands[i].op)));
-  bench_check(count_set_writebacks(writeback_mark, part, set) == 0, "invalidate of a corrupted way: writeback sent");
-  forget_line(line_a);
+                $sformatf("invalidate of a corrupted dirty way: %s sent", op_name(commands[i].op)));
+  bench_check(count_set_writebacks(writeback_mark, part, set) == 0, "invalidate of a corrupted dirty way: writeback sent");
   mark = commands.size();
   read_line(0, line_a, seq);
-  expect_response(seq, 1'b0, 1'b0, 8'h00, "line of the invalidated way, set still quarantined");
-  expect_command(seq, mark, CMD_UNC_RD, -1, "line of the invalidated way, set still quarantined");
+  expect_response(seq, 1'b0, 1'b1, 8'hFF, "line of the corrupted dirty way after INVAL_WAY");
+  expect_command(seq, mark, CMD_UNC_RD, -1, "line of the corrupted dirty way after INVAL_WAY");
   firmware_op(FW_QCLEAR, part, set, 0);
   mark = commands.size();
   read_line(0, line_a, seq);
-  expect_response(seq, 1'b0, 1'b0, 8'h00, "line of the invalidated way after QCLEAR");
-  expect_command(seq, mark, CMD_MISS, 0, "line of the invalidated way after QCLEAR");
+  expect_response(seq, 1'b0, 1'b1, 8'hFF, "line of the corrupted dirty way after QCLEAR");
+  expect_command(seq, mark, CMD_UNC_RD, -1, "line of the corrupted dirty way after QCLEAR");
 
   // Quarantine of one bucket under traffic: two slots, then the overflow
   // that takes all four sets of the bucket

@@ -167,6 +167,65 @@ static task op_behind_held_update();
               "OP behind a held update: the OP written while OP_BUSY was set was not ignored");
 endtask
 
+// A dirty line whose tag way turns uncorrectable can no longer be named, so
+// FLUSH_WAY, FLUSH_ALL and INVAL_WAY must all leave it: every later miss in
+// its set is answered poisoned, also after QCLEAR. DDR5 holds an older copy
+// of the line, which must never come back unflagged.
+static task dirty_way_made_uncorrectable();
+  localparam int PART = 2;
+  localparam int SET = 212;
+  logic [32:0] line;
+  logic [32:0] other;
+  logic [31:0] status;
+  int seq;
+  int way;
+  int mark;
+  int writeback_mark;
+
+  line = line_address(PART, SET, 22'hC3000);
+  other = line_address(PART, SET, 22'hC3001);
+  wait_quiet(30);
+
+  // First version to DDR5, the second dirty in HBM only
+  mark = commands.size();
+  writeback_mark = writebacks.size();
+  write_line(0, line, 1'b0, 8'h00, seq);
+  way = command_way(seq, mark);
+  firmware_op(FW_FLUSH_WAY, PART, SET, way);
+  wait_quiet(30);
+  bench_check(find_writeback(writeback_mark, PART, local_address(line)) >= 0,
+              "lost dirty line: first version not written back");
+  write_line(1, line, 1'b0, 8'h00, seq);
+  wait_quiet(30);
+
+  firmware_op(FW_INJECT, PART, SET, way, 32'h0000_0003);
+  mark = commands.size();
+  read_line(0, line, seq);
+  expect_response(seq, 1'b0, 1'b1, 8'hFF, "lost dirty line, read");
+  expect_command(seq, mark, CMD_UNC_RD, -1, "lost dirty line, read");
+
+  mark = commands.size();
+  writeback_mark = writebacks.size();
+  firmware_op(FW_FLUSH_WAY, PART, SET, way);
+  firmware_op(FW_FLUSH_ALL, PART, 0, 0);
+  firmware_op(FW_INVAL_WAY, PART, SET, way);
+  wait_quiet(30);
+  bench_check(count_set_evicts(mark, PART, SET, -1) == 0 && count_set_writebacks(writeback_mark, PART, SET) == 0,
+              "lost dirty line: FLUSH_WAY, FLUSH_ALL or INVAL_WAY sent an EVICT or a writeback");
+
+  firmware_op(FW_QCLEAR, PART, SET, 0);
+  mark = commands.size();
+  read_line(1, line, seq);
+  expect_response(seq, 1'b0, 1'b1, 8'hFF, "lost dirty line, read after INVAL_WAY and QCLEAR");
+  expect_command(seq, mark, CMD_UNC_RD, -1, "lost dirty line, read after INVAL_WAY and QCLEAR");
+  mark = commands.size();
+  read_line(0, other, seq);
+  expect_response(seq, 1'b0, 1'b1, 8'hFF, "other line of the lost line's set");
+  expect_command(seq, mark, CMD_UNC_RD, -1, "other line of the lost line's set");
+  read_status(status);
+  bench_check(status[STATUS_DIRTY_ANY], "lost dirty line: STATUS.DIRTY_ANY clear while its way is kept");
+endtask
+
 static task run_firmware();
   logic [32:0] line;
   logic [32:0] dirty_lines [$];
@@ -305,4 +364,5 @@ static task run_firmware();
   inject_behind_held_traffic();
   flush_behind_held_pch1();
   op_behind_held_update();
+  dirty_way_made_uncorrectable();
 endtask

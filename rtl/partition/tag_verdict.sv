@@ -343,6 +343,13 @@ module tag_verdict
   assign op_way_tag = way_tag[op.way];
   assign firmware_evict = (is_flush | is_inval) & op_way_valid & op_way_dirty;
 
+  // A dirty way whose tag is uncorrectable holds the only copy of a line that
+  // nothing can name any more. INVAL_WAY leaves such a way as it is, so that
+  // every later miss in the set still finds it and is answered poisoned.
+  logic inval_clears;
+
+  assign inval_clears = is_inval & ~(ue[op.way] & op_way_dirty);
+
   // New row and dirty bits
   logic [NUM_WAYS-1:0][31:0] new_word;
   logic [NUM_WAYS-1:0]       new_ue;
@@ -356,7 +363,7 @@ module tag_verdict
     new_word = word;
     new_ue = ue;
     new_dirty = dirty;
-    if (is_inval) begin
+    if (inval_clears) begin
       new_word[op.way] = '0;
       new_ue[op.way] = 1'b0;
       new_dirty[op.way] = 1'b0;
