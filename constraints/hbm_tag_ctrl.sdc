@@ -33,11 +33,25 @@ foreach clock {clk hclk tck} {
 # low in functional and BIST operation.
 if {$mode eq "flow"} {
     set_case_analysis 0 [get_ports test_mode]
-    # The enable's setup is timed in shift mode, at 10 ns. Here only its hold and the
-    # shift paths behind it are wanted.
+    # The enable is static in every sign-off mode, so its setup is timed in none of them.
+    # Here its hold and the shift paths behind it are timed, so that repair sees both.
     set_false_path -setup -from [get_ports scan_en]
 } else {
     set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports {scan_en test_mode}]
+}
+
+# Clock gates in shift mode
+# test_mode holds each integrated clock gate's test enable (SE) at 1 while shifting, and
+# OpenSTA then passes no clock edge through the gate, which would leave every register
+# behind a gate untimed. The gate's clock arc is the same whichever enable opens it, so
+# the test enable is taken as 0 at the gates alone: the registers behind them are then
+# clocked and timed, and the gates' own enable checks are timed at the shift period.
+if {$mode eq "shift"} {
+    set gate_test_enables [get_pins -of_objects [get_cells -filter "ref_name =~ ICGx*" *] -filter "name == SE"]
+    if {[llength $gate_test_enables] == 0} {
+        error "hbm_tag_ctrl.sdc: no clock gate test enable found for shift mode"
+    }
+    set_case_analysis 0 $gate_test_enables
 }
 
 # BIST selection at the error log
