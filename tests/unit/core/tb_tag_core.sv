@@ -795,12 +795,16 @@ module tb_tag_core;
             m_occupied[bucket] = m_dirty[set][op.way];
             m_pinned[bucket] = m_dirty[set][op.way];
           end
-          if (op.kind == SP_INVAL_WAY) begin
+          // A dirty way whose tag is uncorrectable stays as it is
+          if ((op.kind == SP_INVAL_WAY) && !(ue[op.way] && m_dirty[set][op.way])) begin
             data[op.way] = '0;
             ue[op.way] = 1'b0;
+            m_dirty[set][op.way] = 1'b0;
+          end
+          if (op.kind == SP_INVAL_WAY) begin
             row_changed = 1'b1;
           end
-          if ((op.kind == SP_INVAL_WAY) || way_valid[op.way]) begin
+          if (way_valid[op.way]) begin
             m_dirty[set][op.way] = 1'b0;
           end
         end
@@ -1514,7 +1518,7 @@ module tb_tag_core;
       fail($sformatf("expected one TAG_UE, saw %0d", counted_ue));
     end
 
-    // Flush, invalidate and release
+    // Flush, invalidate and release. Way 2 is dirty, so it stays uncorrectable.
     op = '{kind: SP_FLUSH_WAY, set: 9'd3, way: 2'd3, tag: '0, cpl_kind: '0, mask: '0,
            trk_idx: '0, flip: '0};
     queue_special(op);
@@ -1526,7 +1530,7 @@ module tb_tag_core;
     wait_drain();
     send_request(line_of(77, 3), 1'b0, 1'b0, 8'd0);
     wait_drain();
-    expect_last("read after invalidate and release", OP_MISS, 2);
+    expect_last("read after invalidating a dirty UE way and release", OP_UNC_RD, -1);
 
     // Two injections into one way add up to an uncorrectable error
     op = '{kind: SP_INJECT, set: 9'd20, way: 2'd0, tag: '0, cpl_kind: '0, mask: '0,
@@ -1593,9 +1597,21 @@ module tb_tag_core;
   endtask
 
   // Random traffic on a few sets that share buckets and banks. The first
-  // half runs without error injection.
+  // half runs without error injection. A way that is already corrupted, or
+  // was injected in the last 40 steps, gets no further injection: a dirty
+  // uncorrectable way is kept for good, and more than two inverted bits
+  // could decode as a single-bit error.
   task automatic random_traffic(input int count);
     int sets [6];
+    int last_inject [NUM_SETS][NUM_WAYS];
+    logic [23:0] stored_data;
+    logic stored_ce;
+    logic stored_ue;
+    for (int s = 0; s < NUM_SETS; s++) begin
+      for (int w = 0; w < NUM_WAYS; w++) begin
+        last_inject[s][w] = -1000;
+      end
+    end
     sets[0] = 10;
     sets[1] = 138;
     sets[2] = 266;
@@ -1624,7 +1640,11 @@ module tb_tag_core;
         if ($urandom_range(0, 3) == 0) begin
           op.flip = op.flip | 32'(1 << $urandom_range(0, 31));
         end
-        queue_special(op);
+        code_decode(m_word[set][op.way], stored_data, stored_ce, stored_ue);
+        if (!stored_ce && !stored_ue && (k - last_inject[set][op.way] > 40)) begin
+          last_inject[set][op.way] = k;
+          queue_special(op);
+        end
       end else if (choice < 5) begin
         special_t op;
         op.kind = 3'($urandom_range(SP_FLUSH_WAY, SP_QCLEAR));
