@@ -268,3 +268,37 @@ finding that held, the fix that was built, and what covers it now.
        of the two must take effect at every offset. Offsets -1 and +4 can't
        be reached with the bench's clock phases. A copy of the RTL without the
        fix fails it at every offset from 0 up.
+
+Faults found after release 1.0
+------------------------------
+
+Two faults of the released RTL were found by working cases through it, each
+with a failing bench test. Their fixes are in the specification's RTL freeze
+section; they have had no review by anyone outside that work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1-1
+     - Two writebacks of line X outstanding, the older in tracker entry 1 and
+       the younger in entry 0; an ``UNC_RD`` of X held for entry 1; the
+       younger writeback's readout queued behind it. DDR5 reports the older
+       writeback, the tracker freed entry 0, and the pseudo-channel hung.
+     - serious
+     - A ``wbc`` frees the oldest entry of its line (age bits); DDR5 must
+       report one line's writebacks in the order received (interface).
+     - bench ``test=writeback_order`` (hangs on the old RTL)
+   * - F1-2
+     - A dirty line's tag way turned uncorrectable; ``INVAL_WAY`` and
+       ``QCLEAR`` then let a read miss and take DDR5's older copy with no
+       poison.
+     - serious
+     - ``INVAL_WAY`` leaves a dirty uncorrectable way, so every later miss
+       in its set is answered poisoned; such a way stays until a core reset.
+     - bench ``test=errors,firmware`` (six failures on the old RTL)

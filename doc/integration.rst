@@ -303,7 +303,7 @@ synchronizer in its own domain, and any one of them may be asserted alone.
 Reset          Low for at least                   After the release
 =============  =================================  =================================================
 ``rst_n``      8 ``clk`` cycles, ``clk`` running  first request accepted at edge E265
-``hresetn``    no minimum of its own              AHB accesses taken after two ``hclk`` edges
+``hresetn``    6 ``clk`` cycles                   AHB accesses taken after two ``hclk`` edges
 ``trst_n``     no minimum, ``tck`` not needed     TAP out of reset at the second rising ``tck`` edge
 =============  =================================  =================================================
 
@@ -336,9 +336,11 @@ For the two ``hclk`` edges after it rises ``ahb_hreadyout`` is low, so an
 access started at once has its address phase held. ``trst_n`` puts the TAP
 into Test-Logic-Reset at once, and the TAP leaves reset on the second rising
 ``tck`` edge after ``trst_n`` rises. ``jtag_tms`` must be held at 1 for those
-two edges. Neither reset stops the core. The bench holds ``hresetn`` low for
-five ``hclk`` cycles or more and pulses ``trst_n`` for 1.5 ``tck`` periods with
-``tck`` stopped, and shorter pulses have not been simulated.
+two edges. Neither reset stops the core. ``hresetn`` must stay low for 6
+``clk`` cycles so that an AHB access cut by it finishes on the core side
+before a new one is raised. The bench holds ``hresetn`` low for 4.8 ``hclk``
+cycles (12 ``clk`` cycles) or more and pulses ``trst_n`` for 1.5 ``tck``
+periods with ``tck`` stopped, and shorter pulses have not been simulated.
 
 The pseudo-channel controllers and the DDR5 writeback queue of each partition
 must be reset by the same ``rst_n`` as the block. A core reset drops every
@@ -372,10 +374,14 @@ The queue pairs each writeback with the line data that the pseudo-channel read
 out for it, and writes the line with the OR of the writeback's poison flag and
 mask and those stored with the data read out of HBM, so that an HBM error on
 a dirty line is not lost. It then reports the writeback on
-``wbc`` with the line address, while it holds a completion credit. The block
-holds reads and uncached writes of that line until the report arrives, so the
-queue needs no ordering of its own between writebacks and the pseudo-channels'
-DDR5 accesses of the same line.
+``wbc`` with the line address, while it holds a completion credit. Writebacks
+of different lines may be paired and reported in any order; those of one line
+are paired with that line's readouts, and reported, in the order received,
+since the block frees its oldest writeback of a line on each report. The
+block holds reads and uncached writes of a line until the writebacks of that
+line sent before their verdict are reported, so the queue needs no ordering
+of its own between writebacks and the pseudo-channels' DDR5 accesses of the
+same line.
 
 Firmware
 --------
@@ -392,7 +398,10 @@ Before memory BIST, firmware clears ``CTRL.ENABLE``, waits for
 ``STATUS.IDLE``, runs ``FLUSH_ALL`` in each partition in turn and waits
 until ``STATUS.FILL_PENDING``, ``STATUS.WB_PENDING`` and
 ``STATUS.DIRTY_ANY`` are 0. After BIST it sets ``CTRL.ENABLE`` again once
-``STATUS.INIT_BUSY`` is 0.
+``STATUS.INIT_BUSY`` is 0. A dirty way whose tag has become uncorrectable is
+never flushed or invalidated, because its line can't be named, so it keeps
+``STATUS.DIRTY_ANY`` at 1 until the next core reset, and BIST can run only
+after that reset.
 
 Scan and test
 -------------

@@ -79,7 +79,8 @@ A requester must hold a request, unchanged, from the edge where it raises
 while the partitions initialize after a core reset or after memory BIST, and
 while the cache is disabled (``CTRL.ENABLE`` is 0). ``poison`` and ``mask`` of
 a read are ignored. A write with ``poison`` 0 has a clean line whatever its
-``mask``, and its mask is taken as zero.
+``mask``, and its mask is taken as zero. The block does not need ids to be
+unique.
 
 Fabric response ports (south edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -182,11 +183,16 @@ Port                        Dir  Width   Description
 
 The DDR5 writeback queue pairs a writeback with the line data that the
 pseudo-channel read out for it (by line address), writes it with its poison
-flag and mask, and then reports it on ``wbc``. Reads of a line that the
-partition sends towards DDR5 (``MISS``, ``UNC_RD``) and uncached writes
-(``UNC_WR``) are held by the partition until every writeback of that line has
-been reported, so DDR5 never serves a stale line. Initial credits: 8 writeback
-credits held by the partition, 4 completion credits held by the queue.
+flag and mask, and then reports it on ``wbc``. Writebacks of different lines
+may be paired and reported in any order. Those of one line must be paired with
+that line's readouts, and reported, in the order the queue received them. Reads
+of a line that the partition sends towards DDR5 (``MISS``, ``UNC_RD``) and
+uncached writes (``UNC_WR``) are held by the partition until every writeback
+of that line that was sent before their verdict has been reported, so DDR5
+never serves a line older than the request. A writeback sent after the verdict
+does not hold them, and its readout may follow them on the pseudo-channel.
+Initial credits: 8 writeback credits held by the partition, 4 completion
+credits held by the queue.
 
 AHB-Lite port (west edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -362,7 +368,8 @@ ERROR response. An access to an address not listed here is answered with an
 ERROR response. Only 32-bit transfers (``ahb_hsize`` 2) to word-aligned
 addresses are defined. Any other transfer, to ``ID`` as well, is answered with
 the two-cycle ERROR response and writes nothing. Writes to read-only registers
-are ignored.
+are ignored. Bits not listed read as 0 and ignore writes. A read of ``OP`` or
+``LOG_POP`` returns 0 and has no effect.
 
 =======  =================  ====  ==========  =================================================
 Offset   Name               Type  Reset       Fields
@@ -419,16 +426,25 @@ while ``OP_BUSY`` or ``BIST_BUSY`` is 1 is ignored, and a BIST start while
 =====  ==============  =================================================================
 Kind   Name            Effect on set ``set``, way ``way``
 =====  ==============  =================================================================
-1      ``FLUSH_WAY``   if the way is valid and dirty: ``EVICT`` and a writeback, and the
-                       way stays valid and clean
-2      ``INVAL_WAY``   as ``FLUSH_WAY``, then the way is made invalid (an uncorrectable
-                       way is made invalid without a writeback)
+1      ``FLUSH_WAY``   if the way is valid, correctable and dirty: ``EVICT`` and a
+                       writeback, and the way stays valid and clean
+2      ``INVAL_WAY``   as ``FLUSH_WAY``, then the way is made invalid; an
+                       uncorrectable way is made invalid without a writeback if it
+                       is clean, and left as it is if it is dirty
 3      ``QCLEAR``      the quarantine bucket of the set is cleared: this releases every
                        set whose index has the same low seven bits
 4      ``INJECT``      the stored 32 bits of the way are inverted where ``OP_FLIP``
                        has ones (error injection; no event)
 5      ``FLUSH_ALL``   ``FLUSH_WAY`` on every set and way of the partition, in order
 =====  ==============  =================================================================
+
+The tag of an uncorrectable way is unknown, so a dirty uncorrectable way holds
+the last write of a line that nothing can name. No operation writes it back or
+removes it, and it stays, dirty, until the next core reset. Every later read of
+a line of that set that does not hit another way is answered poisoned with mask
+``0xFF`` (``UNC_RD``) and logs ``TAG_UE``, a write miss goes out as ``UNC_WR``,
+and each lookup quarantines the set again after a ``QCLEAR``. Meanwhile
+``STATUS.DIRTY_ANY`` stays 1 and a BIST start is refused with the dirty reason.
 
 Error log
 ~~~~~~~~~
@@ -444,8 +460,8 @@ Bits        Field
 [32:31]     way
 [34:33]     partition
 [38:35]     event code
-[63:39]     sequence number of the entry since the log was last cleared;
-            a dropped event takes no number
+[63:39]     sequence number of the entry, counting from 0 after the log
+            was last cleared; a dropped event takes no number
 ==========  ==========================================================
 
 Error events
@@ -459,7 +475,8 @@ Code   Name               When
 2      ``TAG_UE``         a tag way had an uncorrectable error; the set is quarantined
 3      ``DATA_POISON``    a completion returned poisoned data; the set is quarantined
 4      ``BIST``           memory BIST ended: address bits [7:0] the fail count, [8]
-                          pass; logged by the top as the first entry after BIST
+                          pass, the other address bits, way and partition 0;
+                          logged by the top as the first entry after BIST
 =====  =================  ===========================================================
 
 Memory BIST
@@ -469,7 +486,8 @@ A write of ``BIST_CTRL`` with ``START`` set (or the TAP's Update-DR) asks for
 a BIST run. It is accepted only when ``CTRL.ENABLE`` is 0, the block is idle,
 no completion and no writeback is outstanding and no dirty bit is set.
 Otherwise ``BIST_STATUS`` shows ``REFUSED`` with every reason that applied,
-and nothing else changes. Firmware flushes first, with ``FLUSH_ALL`` in each
+and nothing else changes. A start refused only because the block is not idle
+shows ``REFUSED`` with no reason bit. Firmware flushes first, with ``FLUSH_ALL`` in each
 partition.
 
 An accepted run sets ``BUSY`` and clears the other fields. It runs March C-
@@ -485,7 +503,9 @@ can pass the limit). At the end of the March test, ``BUSY`` falls
 and ``DONE`` rises, with ``PASS`` when nothing failed. The reset-time
 initialization then runs in every partition (``STATUS.INIT_BUSY``, about 270
 cycles) and the log's entries are cleared, so quarantine, records and log
-contents are lost. The lost-event count in ``LOG_COUNT[31:16]`` is kept. When the initialization ends, the ``BIST`` event is logged as the first
+contents are lost. The lost-event count in ``LOG_COUNT[31:16]`` and the
+``CNT_*`` counters keep their values, and the round-robin pointer restarts at
+way 0. When the initialization ends, the ``BIST`` event is logged as the first
 entry. Firmware waits for ``INIT_BUSY`` to fall before it reads the log or
 enables the cache. ``BIST_CTRL`` cannot start another run until the ``BIST``
 event is logged. A start from the TAP keeps the ``INJECT`` fields already set
@@ -518,12 +538,19 @@ Resets
     ready. Counting the first rising edge of ``clk`` after ``rst_n`` rises as
     edge 1, the core's registers are released at edge 4 (two synchronizer
     stages and two pipeline stages), the initialization starts at edge 5, and
-    a request held valid across the release is accepted at edge 265. Meanwhile AHB accesses to core registers get ERROR and the TAP's
-    BIST register captures busy. An AHB access to a core register that was
-    cut off by the reset is answered with ERROR and not carried out.
+    a request held valid across the release is accepted at edge 265. Until
+    the core's registers leave reset at edge 4, AHB accesses to core
+    registers get ERROR and the TAP's BIST register captures busy; during the
+    initialization they are answered. An access in flight when ``rst_n``
+    falls is answered with ERROR, or normally if the core domain had already
+    answered it; no effect of it outlasts the reset.
 
 ``hresetn`` alone
-    The AHB slave resets. ``ahb_hreadyout`` is high and no access is taken
+    The AHB slave resets. ``hresetn`` must stay low for at least 6 ``clk``
+    cycles, so that an access cut by the reset finishes on the core side and
+    its acknowledge falls before a new request is raised; after a shorter
+    pulse the first core-register read can complete at once with the cut
+    access's data. ``ahb_hreadyout`` is high and no access is taken
     while ``hresetn`` is low. For the two ``hclk`` edges after it rises (its
     reset synchronizer) ``ahb_hreadyout`` is low, so an access started in the
     first cycle after the reset has its address phase held and is then
@@ -550,9 +577,10 @@ Same line, same port
     write sees the write's poison; a read after a read that missed hits.
 
 Same line, both ports
-    The order of two requests accepted in the same cycle, or close together,
-    from different ports is free. Each sees the line either before or after
-    the other, never a mixture.
+    The order of two requests from different ports is free, whatever their
+    spacing at the ports, since each partition takes the two ports' queues
+    round-robin and a later request can pass a backlog of the other port's.
+    Each sees the line either before or after the other, never a mixture.
 
 Same set or bank
     Requests to different lines of one set are looked up in arrival order;
@@ -584,8 +612,10 @@ A read's response carries the OR of the poison that the partition knows for
 the line when the read takes its verdict and the poison that its completion
 returns. The partition knows:
 
-* from a write of the same line that is still ahead of the read in the merge
-  buffer, that write's poison and mask;
+* from the nearest write of the same line ahead of the read in its
+  merge-buffer chain (entries of the line that each joined while the one
+  ahead was still in the buffer), that write's poison and mask, also when the
+  write has already issued;
 * otherwise from the tag: a poisoned way reports the mask of the line's
   record, or ``0xFF`` when the bucket's record belongs to another line;
 * on a miss, the record of the line if the bucket holds it;

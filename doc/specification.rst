@@ -34,11 +34,14 @@ Bits       Field
 =========  =====================================================
 
 The code is the (72,64) Hsiao code shortened to 24 data bits: weight-3
-columns for the data bits and unit columns for the check bits. An all-zero
+columns for the data bits and unit columns for the check bits. Data bit j has
+the check column rotl8(0x07, j), rotl8(0x0B, j-8) or rotl8(0x15, j-16) for j in
+0 to 7, 8 to 15 and 16 to 23; bit r of a column is check bit r. An all-zero
 way is a valid codeword and reads as an invalid way. A way with a single-bit
 error is corrected; a way with an uncorrectable error (UE) is neither a hit
 nor a victim, and keeps its raw 32 bits on every later row write, so the
-error stays visible until firmware invalidates the way.
+error stays visible until firmware invalidates the way. A dirty UE way is
+never invalidated (see Errors).
 
 Dirty bits are kept in a 512 x 4 flop array beside the banks, so a write hit
 never writes a bank. Every bank write is a whole-row write, because the
@@ -83,7 +86,8 @@ request takes an entry, and the top holds one credit per entry. In the
 insertion cycle the new line address is compared with every valid entry. A
 match links the new entry behind the youngest entry of that line, and the new
 entry takes the poison and mask of the nearest write ahead of it in that
-chain, because a full-line write replaces the line's poison. Match, link and
+chain, also when that write has already issued, because a full-line write
+replaces the line's poison. Match, link and
 poison merge complete in that one cycle, so back-to-back requests to one line
 see each other's poison.
 
@@ -93,7 +97,9 @@ response slot, a completion tracker entry and a writeback slot). Event slots
 are not reserved, so an error event can be dropped (see Errors). Poison
 updates and firmware operations take no tracker entry and do not wait for
 one: with all 64 entries waiting on poisoned completions, the updates that
-free them must still issue. Oldest-first keeps the entries of one line, and of one set, in arrival
+free them must still issue. They issue only while each pseudo-channel's
+command queue and the writeback tracker have room for every operation in the
+pipeline, so a ``QCLEAR`` waits while 16 writebacks wait for their reports. Oldest-first keeps the entries of one line, and of one set, in arrival
 order. A bank is busy in the cycle its write register drives it. An entry is
 freed, and its credit returned, when it issues.
 
@@ -158,7 +164,11 @@ A completion answers the requester with the OR of the known and the returned
 poison. The returned poison is new when it is set and either the known poison
 is clear or the returned mask has a chunk outside the known mask. A line that
 was written or filled poisoned therefore reads back poisoned without counting
-as a new error. A completion without new poison frees its entry at once. A
+as a new error, while the partition still knows that poison (in the merge
+chain, the tag or the record). Once it has dropped it, after an uncached
+poisoned write or once an evicted poisoned line's writeback is reported, the
+returned poison of a read counts as new: ``DATA_POISON`` is logged and the set
+quarantined. A completion without new poison frees its entry at once. A
 completion with new poison goes through the tag pipeline as a poison update
 and frees its entry when its row is written. The update reads the
 ``overwritten`` flag at its own verdict, including the marks of operations
@@ -190,6 +200,13 @@ evicts a dirty X from the same set, would otherwise wait for a writeback that
 is itself queued behind it. The pseudo-channel's own
 commands are in order, so nothing waits for HBM.
 
+Several writebacks of one line can be outstanding at once, and DDR5 reports
+them in the order it received them, which is their order of allocation. A
+``wbc`` therefore frees the oldest tracker entry of its line, found from an
+age bit kept for each pair of entries. A command held for an older writeback
+is released by that writeback's own report, while a younger one of the same
+line (whose readout may sit behind the held command) keeps its entry.
+
 Poison-pending and quarantine tables
 ------------------------------------
 
@@ -204,13 +221,14 @@ for a poisoned line only while its bucket has room: while the line is cached,
 and for a poisoned dirty line that is evicted until DDR5 reports its
 writeback. It is cleared when a clean write replaces
 the line, when a clean poisoned line is evicted or invalidated, or when the
-writeback of an evicted line is reported. A flush leaves the line cached, so
-its record stays. A bucket holds one record. A poisoned line whose bucket
-holds no record of its own (empty, or another line's) reads with mask
-``0xFF``. A poisoned write inserts or replaces the record of its line when
-the bucket is empty or already holds that line. An uncached write clears its
-line's record, because DDR5 then holds the line's poison, and a later
-uncached read must not be answered with the old record's poison.
+last writeback of an evicted line is reported and the line has not been
+cached again. A flush leaves the line cached, so its record stays. A poisoned
+line whose bucket holds no record of its own (empty, or another line's) reads
+with mask ``0xFF``. A poisoned write that hits or allocates inserts or
+replaces the record of its line when the bucket is empty or already holds
+that line. An uncached write, poisoned or clean, clears its line's record,
+because DDR5 then holds the line's poison, and a later uncached read must not
+be answered with the old record's poison.
 
 Every row write re-encodes each correctable way, so a single-bit error in any
 way of the row is scrubbed by it. ``INJECT`` inverts bits of the stored word
@@ -226,10 +244,29 @@ Errors
 ------
 
 A single-bit tag error is corrected for the lookup, the row is rewritten
-(scrub) and a ``TAG_CE`` event is logged. A UE way quarantines the set and logs
-a ``TAG_UE`` event. When no other way hits cleanly, a read is also poisoned
-with mask ``0xFF`` and, the set being quarantined, served uncached. A write in
-that case is served uncached with its own poison, since it replaces the line.
+(scrub) and a ``TAG_CE`` event is logged. Every lookup that finds a UE way
+quarantines the set and logs ``TAG_UE``. When no other way hits cleanly, a
+read is also poisoned with mask ``0xFF`` and, the set being quarantined,
+served uncached. A write in that case is served uncached with its own poison,
+since it replaces the line. A lookup logs one event at most: ``TAG_UE`` for
+its lowest uncorrectable way if it has one, otherwise ``TAG_CE`` for its
+lowest corrected way; the other corrected ways are scrubbed by the same row
+write without an event. ``FLUSH_WAY``, ``INVAL_WAY`` and ``INJECT`` also scrub
+a corrected way (other than the way an ``INJECT`` names) and log ``TAG_CE``
+for it. No firmware operation logs ``TAG_UE``, and poison updates and
+``QCLEAR`` neither scrub nor log a tag event.
+
+The tag of a UE way is unknown, so nothing can name its line. A clean UE way
+holds nothing that DDR5 lacks, and ``INVAL_WAY`` makes it invalid without a
+writeback. A dirty UE way holds the only copy of its line's last write, so
+``FLUSH_WAY``, ``FLUSH_ALL`` and ``INVAL_WAY`` all leave it as it is, with its
+dirty bit, and it stays until the next reset. Every later lookup of the set
+then finds it: a read of any line that does not hit another way is answered
+poisoned with mask ``0xFF`` through ``UNC_RD``, a write miss is served by
+``UNC_WR``, and the set is quarantined again after each ``QCLEAR``. The lost
+line is thereby never returned unflagged from DDR5's older copy. While the
+way is kept, ``STATUS.DIRTY_ANY`` stays set and a BIST start is refused with
+the dirty reason.
 
 Events go into a 4-entry queue towards the top. An event that finds the queue
 full is dropped and counted.
@@ -652,7 +689,8 @@ That reading was wrong at the boundary: flat timing of both levels failed by
 the design itself. The changes made after freeze are these. All but the dirty
 array's were reviewed before they were built (the design review's section on
 changes after freeze); the dirty array's came later, from the clock tree's cell
-count, and has had no separate review.
+count, and the two fixes after release 1.0 (the last two rows) came from failing
+tests; these three have had no separate review.
 
 .. list-table::
    :header-rows: 1
@@ -697,6 +735,17 @@ count, and has had no separate review.
      - sign-off's structure item: ``HADDR[1:0]`` and ``HSIZE`` were unread,
        so a byte write wrote the whole word
      - bench ``test=ahb_transfers``
+   * - Writeback tracker frees the oldest entry of a line on ``wbc`` (age
+       bit for each pair of entries)
+     - a failing test after release 1.0: a command held for the older of two
+       writebacks of its line waited for the higher-numbered entry, and the
+       report freed the younger one's, so the pseudo-channel hung
+     - bench ``test=writeback_order``
+   * - ``INVAL_WAY`` leaves a dirty uncorrectable way
+     - a failing test after release 1.0: invalidating it and clearing the
+       quarantine let a read get DDR5's older copy of the line with no poison
+     - bench ``test=errors,firmware``; reference vectors; unit bench of the
+       tag core
 
 Sizes
 -----
