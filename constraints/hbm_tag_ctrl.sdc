@@ -44,14 +44,13 @@ if {$mode eq "flow"} {
 # test_mode holds each integrated clock gate's test enable (SE) at 1 while shifting, and
 # OpenSTA then passes no clock edge through the gate, which would leave every register
 # behind a gate untimed. The gate's clock arc is the same whichever enable opens it, so
-# the test enable is taken as 0 at the gates alone: the registers behind them are then
-# clocked and timed, and the gates' own enable checks are timed at the shift period.
+# the test enable is taken as 0 at the gates alone. The top's own logic has no clock
+# gates; the partitions' gates are found when their netlists are read with the top's.
 if {$mode eq "shift"} {
-    set gate_test_enables [get_pins -of_objects [get_cells -filter "ref_name =~ ICGx*" *] -filter "name == SE"]
-    if {[llength $gate_test_enables] == 0} {
-        error "hbm_tag_ctrl.sdc: no clock gate test enable found for shift mode"
+    set gate_cells [get_cells -quiet -hierarchical -filter "ref_name =~ ICGx*" *]
+    if {[llength $gate_cells] > 0} {
+        set_case_analysis 0 [get_pins -of_objects $gate_cells -filter "name == SE"]
     }
-    set_case_analysis 0 $gate_test_enables
 }
 
 # BIST selection at the error log
