@@ -18,17 +18,24 @@ the north edge, each with its two tag banks and two tables, and the top's own
 logic and the two log SRAMs in the south strip. Larger pictures of each level
 and the static drop maps are in `doc/images/`.
 
-## Status: release 1.0
+## Status: release 1.0, and two RTL fixes being laid out again
 
-Both levels are signed off. The release run (`runs/release.rst`) was one
-`make signoff RECORD=1` on a clean clone of commit 814b5ba with an empty
-`build/`, on this machine (15 cores), from 06:37 to 10:16 UTC on 2026-12-23:
-**SIGNOFF PASS** for `tag_partition` (27 items) and for `hbm_tag_ctrl` (28
-items), and `signoff run --release` on the same build gave **SIGNOFF PASS** under the
-release bars at both levels. The project's own checks pass on that build: flat timing of both
-netlists in every mode at both corners, IR at 1.25 times the workload's power,
-four-state reset, memory BIST and scan shift on the final netlists, and the
-floorplan and scan checks.
+Release 1.0 (commit 814b5ba) was signed off at both levels. The release run
+(`runs/release.rst`) was one `make signoff RECORD=1` on a clean clone of it,
+from 06:37 to 10:16 UTC on 2026-12-23: **SIGNOFF PASS** for `tag_partition`
+(27 items) and for `hbm_tag_ctrl` (28 items), and `signoff run --release`
+gave **SIGNOFF PASS** under the release bars at both levels.
+
+Since then two RTL faults of the partition were mended and the shift mode's
+constraints changed (`runs/fault-fix-run.rst`): the writeback tracker frees
+the oldest writeback of a line on each report, which removes a hang of a
+pseudo-channel; `INVAL_WAY` keeps a dirty way whose tag is uncorrectable, so
+its line is never returned unflagged from DDR5's older copy; and in shift mode
+both SDCs hold the clock gates' test enables at 0, so the registers behind the
+gates are timed. The design at this commit is not signed off yet: one
+`make signoff` of commit cf7803a from a clean checkout is under way, and until
+its record is in, the figures below are the release run's, of the RTL before
+the fixes.
 
 What stays open is in `signoff/pending`: the hand-off readback fails because
 the 18 SRAM instances' cells are empty in the GDS of both levels (the kit
@@ -36,6 +43,11 @@ ships no layout for the SRAM macros); every LEF, Liberty view, SPEF and SDC
 reads back.
 
 Known weaknesses, none of which fails a check:
+
+- The release run's shift-mode sign-off did not time the 36,504 registers
+  behind the clock gates (its SDC held their test enables at 1, through which
+  OpenSTA passes no clock); flat timing did, with +2.5 ps of hold. The SDCs of
+  this commit time them.
 
 - Timing margins are thin: +5.6 ps setup and +5.2 ps hold in the partition,
   +5.4 ps and +5.9 ps at the top, +2.5 ps of hold in flat timing; the top's
