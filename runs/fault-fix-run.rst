@@ -86,7 +86,100 @@ partition had 46,402 synthesized cells; the 182 more are the tracker's age
 bits and their logic.
 
 The partition's ECO read -43.4 ps setup and +2.2 ps hold before its first
-round (the release run: -31.2 ps and -3.2 ps), and -25.8 ps and -0.6 ps on the
-extracted parasitics after it. The first round's repair had predicted +5.9 ps
-on the worst path, ``answer_index[4]`` into the completion tracker's update
-queue; once routed the worst path moved to ``u_rsp1.storage[7][9]``.
+round (the release run: -31.2 ps and -3.2 ps). Its three rounds, each read on
+newly extracted parasitics at the start of the next::
+
+    before round 1: worst setup -43.4 ps, worst hold 2.2 ps, 0 slew or capacitance violations, 4 clock nets over 55 ps
+    before round 2: worst setup -25.8 ps, worst hold -0.6 ps, 0 slew or capacitance violations, 3 clock nets over 55 ps
+    before round 3: worst setup -6.4 ps, worst hold 6.0 ps, 0 slew or capacitance violations, 3 clock nets over 55 ps
+    after ECO round 3: worst setup 5.5 ps, worst hold 6.0 ps, 0 slew or capacitance violations, 3 clock nets over 55 ps
+
+The first round's repair predicted +5.9 ps and the second's +6.5 ps; routed,
+they read -25.8 ps and -6.4 ps. The final stage read +5.4 ps setup and +0.5 ps
+hold. Every round logged 21 port registers more than 40 ps late with no leaf
+near the mean within 20 um, among them ``cfg_op_set_q[0]`` to ``[8]`` at +61
+ps (``no leaf of port:clk within 10 ps of the mean and 20 um``).
+
+The partition's sign-off
+------------------------
+
+``make signoff-partition`` ran from 13:05 to about 14:15, beside the top's
+ECO::
+
+    SIGNOFF FAIL tag_partition (not signed off): 21 passed; failed: gatesim,
+    equiv, rtl, power, ir, clocks; not applicable: lock, frozen, antenna,
+    rebuilt, levels, faults, record
+
+=========================  ==============================================
+Item                       Figure
+=========================  ==============================================
+setup, SS                  +5.4 ps in func and bist (+9.005 ns in shift)
+hold                       +6.0 ps at FF in every mode, shift included
+                           (+16.1 ps at SS)
+port register skew         FAIL: 0.0615 ns at ``cfg_op_set_q[4]`` from the
+                           mean of 0.402 ns (at most 0.05), 13 of 449 over
+clock pin slew, TT         43.1 ps
+equivalence                FAIL: 40 of 12,097 registers' next states differ
+                           from the synthesized netlist, ``ddr_wb_addr[*]``,
+                           ``ddr_wb_mask[*]``, ``ddr_wb_poison``
+against the RTL            FAIL: 94 of 12,181 registers, the same 40 and
+                           those of the command queues' hold bits, credits
+                           and pointers
+gatesim                    FAIL: 15 of 24 runs; every final-netlist run but
+                           three fails, such as ``ddr2: writeback of
+                           000aa856 (poison 0 mask 00) loses the poison of
+                           the line read out of way 2 (mask 3f)``
+power, ir                  not measured: the workload fails on the final
+                           netlist (watchdog)
+placed cells               52,802, 57.5% of the core
+synthesized cells          46,580, 12,097 registers
+routed wire                520,653 um, 0 router violations, 0 DRC markers
+                           beyond the stock rules
+bench, coverage, mutants   pass: 100% of lines, 99.7% of branches, 30 of 30
+                           and 20 of 20 mutants
+=========================  ==============================================
+
+Slack now holds in shift mode with every register behind the clock gates
+timed: +6.0 ps of hold, the same as in the functional mode, since the flow
+repairs in a mode with the gates open.
+
+Where the netlist went wrong
+----------------------------
+
+The equivalence failure is a fault of the flow, not of the RTL: the
+synthesized netlist passed the bench at gate level, and the final one fails.
+To find the stage, sign-off's equivalence item alone was run on the stage
+databases, each with its own output folder and a copy of the partition's
+configuration naming that database (outside the repository): ``4_place``
+passed (6 of 6 items), and ``5_cts``, ``6_grt`` and ``7_eco`` each failed on
+the same 40 registers. So the clock tree stage broke it.
+
+In ``4_place.v`` and ``5_cts.v`` the fan-in of ``ddr_wb_addr[0]`` differs in
+one place. The buffer ``place8185``, which placement's repair put on the
+output of ``u_core.u_dirty.dirty[78]`` (net ``_02154_``), is fed at the tree
+stage from ``dirty[790]`` (net ``_03112_``) through two new buffers
+``wire10090`` and ``wire10089``. At the same time the scan input of the flop
+after ``dirty[790]`` in the chain moved from ``_03112_`` to ``_02154_``, as
+the tree stage's re-stitch in clock-tree order does (``scan_restitch`` in
+``flow/scan.tcl``). That procedure only reconnects scan inputs to each flop's
+own output net and removes buffers left with no load, so it does not by
+itself move ``place8185``. The two new buffers carry the names that the
+resizer gives to long-wire repair, which the stage runs after the re-stitch;
+which command moved the buffer's input onto the other net has not been found
+yet. The release run's netlists passed equivalence, so the fault needs this
+netlist's buffering to show.
+
+What did not run
+----------------
+
+The top's ECO ran on the partition's final views after 13:05. The top's
+sign-off, the hand-off views and the project's own checks (flat timing, IR at
+1.25 times the power, four-state reset, memory BIST and scan shift on the
+final netlists) were still to come when this record was written, and all of
+them rest on the broken partition netlist. ``runs/signoff.csv`` was not
+renewed from this run.
+
+Next steps: make the tree stage's chain edits touch scan input pins only,
+and check each stage's netlist against the synthesized one inside the flow,
+so a run stops where the function changes; move the ``cfg_op_*`` port
+registers onto a leaf near the mean; then one ``make signoff`` again.

@@ -232,6 +232,26 @@ views, so slack near the macros is an estimate.
      - 0 (global route)
      - 0 after routing and ECO
      - 3,016 hold cells at the tree stage, 31,917 placed; SIGNOFF PASS, release PASS
+   * - fault-fix run, partition (``fault-fix-run.rst``)
+     - cf7803a
+     - ``tag_partition``
+     - sign-off
+     - +5.4 (sign-off)
+     - 0
+     - +6.0 ps (sign-off, FF, shift mode included)
+     - 0 (global route)
+     - 0 after routing and ECO
+     - 46,580 synthesized, 52,802 placed, 520,653 um routed; SIGNOFF FAIL: the tree stage changed 40 registers' next states (equiv, rtl, gatesim, power, ir), port register skew 0.0615 ns
+   * - fault-fix run, top
+     - cf7803a
+     - ``hbm_tag_ctrl``
+     - ECO (sign-off not recorded)
+     - +20.2 at global route; +5.8 after the second ECO round
+     - 0
+     - +5.7 ps after the first ECO round
+     - 0 (global route)
+     - 0 after routing
+     - 26,928 synthesized, 322,653 um routed
 
 The clean-checkout CI run of 01c795b, after the deadlock fix in 8e576d1, placed
 the partition at -3.0 ps worst slack (within the 50 ps goal); the top was not
@@ -268,5 +288,9 @@ Records:
   a clean checkout, both levels' sign-off and ``--release`` runs, the project's
   own checks, the hand-off views read back, memory BIST on the final netlists
   and the pictures.
+* ``fault-fix-run.rst``: the two RTL fixes and the shift-mode SDCs after
+  release 1.0, one ``make signoff`` of commit cf7803a from a clean checkout, the
+  partition's sign-off and the stage at which its netlist stopped matching the
+  synthesized one.
 * ``signoff.csv``: sign-off's figures of the recorded runs (written by
   ``signoff run --record``).

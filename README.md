@@ -18,7 +18,7 @@ the north edge, each with its two tag banks and two tables, and the top's own
 logic and the two log SRAMs in the south strip. Larger pictures of each level
 and the static drop maps are in `doc/images/`.
 
-## Status: release 1.0, and two RTL fixes being laid out again
+## Status: release 1.0 signed off; the fixes after it are not
 
 Release 1.0 (commit 814b5ba) was signed off at both levels. The release run
 (`runs/release.rst`) was one `make signoff RECORD=1` on a clean clone of it,
@@ -32,15 +32,24 @@ the oldest writeback of a line on each report, which removes a hang of a
 pseudo-channel; `INVAL_WAY` keeps a dirty way whose tag is uncorrectable, so
 its line is never returned unflagged from DDR5's older copy; and in shift mode
 both SDCs hold the clock gates' test enables at 0, so the registers behind the
-gates are timed. The design at this commit is not signed off yet: one
-`make signoff` of commit cf7803a from a clean checkout is under way, and until
-its record is in, the figures below are the release run's, of the RTL before
-the fixes.
+gates are timed. Each fix has a bench test that fails on the release RTL and
+passes now.
 
-What stays open is in `signoff/pending`: the hand-off readback fails because
-the 18 SRAM instances' cells are empty in the GDS of both levels (the kit
-ships no layout for the SRAM macros); every LEF, Liberty view, SPEF and SDC
-reads back.
+**The design at this commit is not signed off.** One `make signoff` of
+commit cf7803a from a clean checkout (2026-12-24, from 09:07) gave
+**SIGNOFF FAIL** for the partition: timing holds (+5.4 ps setup, +6.0 ps hold
+in every mode, shift included), but the clock tree stage changed the logic of
+the 40 DDR5 writeback output registers, so equivalence, the gate-level runs,
+power and IR fail, and 13 port registers are up to 0.0615 ns from the mean
+clock arrival against 0.05 ns. The top's sign-off and the project's own checks
+on that run were not recorded. The rows are in `signoff/pending`. The table
+below gives the release run's figures, of the RTL before the fixes, unless a
+row names the fault-fix run.
+
+What stays open is in `signoff/pending`: the fault-fix run's misses above,
+and the hand-off readback of the release run, which fails because the 18 SRAM
+instances' cells are empty in the GDS of both levels (the kit ships no layout
+for the SRAM macros); every LEF, Liberty view, SPEF and SDC reads back.
 
 Known weaknesses, none of which fails a check:
 
@@ -91,14 +100,14 @@ estimates, and so are the SRAM shares of power and drop.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.0 ns at SS, 0.63 V, 100 C | partition +5.6 ps in func and bist; top +5.4 ps in every mode | `signoff run` (slack) |
-| Hold | 10 ps uncertainty at FF | partition +5.2 ps; top +5.9 ps, in every mode | `signoff run` (slack) |
-| Port register skew | 5% of the period from the mean clock arrival | partition 0.0359 ns at SS (0 of 448 port registers over 0.05 ns); top 0.0356 ns on `clk` (0 of 232 over) | `signoff run` (clocks) |
+| Core clock | 1.0 ns at SS, 0.63 V, 100 C | partition +5.6 ps in func and bist; top +5.4 ps in every mode; fault-fix run: partition +5.4 ps | `signoff run` (slack) |
+| Hold | 10 ps uncertainty at FF | partition +5.2 ps; top +5.9 ps, in every mode (shift mode without the registers behind clock gates); fault-fix run: partition +6.0 ps in every mode, every register timed | `signoff run` (slack) |
+| Port register skew | 5% of the period from the mean clock arrival | partition 0.0359 ns at SS (0 of 448 port registers over 0.05 ns); top 0.0356 ns on `clk` (0 of 232 over); fault-fix run: partition **0.0615 ns, 13 of 449 over (miss)** | `signoff run` (clocks) |
 | Clock pin slew | 60 ps at TT | partition 42.4 ps, top 35.5 ps | `signoff run` (clocks) |
 | Unloaded latency | at most 11 cycles | exactly 10, asserted for every op, port, partition and bank | bench `test=pipeline` |
 | Miss throughput | at least 1.99 requests a cycle | 2.0 | bench `test=workload` |
 | Hit throughput | at least 0.99 lookups a cycle | 1.0 (also at merge-buffer depths 16 and 32, earlier run) | bench `test=hit`, `scripts/throughput_depths.py` |
-| Partition size | about 24,000 cells (estimate), ceiling 48,000 | 46,402 synthesized with scan, 53,122 placed and routed | `signoff run` (size, placement) |
+| Partition size | about 24,000 cells (estimate), ceiling 48,000 | 46,402 synthesized with scan, 53,122 placed and routed; fault-fix run 46,580 and 52,802 | `signoff run` (size, placement) |
 | Top's own size | about 14,000 cells (estimate), ceiling 28,000 | 26,922 synthesized, 31,917 placed and routed, besides the four partitions | `signoff run` (size, placement) |
 | Partition outline | near square, 52% utilization; goal 22,213 um2 | 146.88 um core (149.04 um die, 22,213 um2), 57.4% routed | `signoff run` (placement, goals) |
 | Top outline | about 3:1, channels at most 12 um; goal 131,427 um2 | 642.168 x 204.660 um (131,426 um2, 3.1:1), channels 11.664 um | `scripts/check_floorplan.py`, `signoff run` (goals) |
