@@ -386,12 +386,17 @@ proc scan_tail_pin {index} {
     set net [$pin getNet]
     for {set depth 0} {$depth < 16} {incr depth} {
         set driver ""
+        set loads [llength [$net getBTerms]]
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver [$iterm getInst]
+            } else {
+                incr loads
             }
         }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        # A buffer whose output also feeds the function is not the chain's own, and
+        # moving its input would move those loads to the new tail flop.
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || $loads > 1} {
             return $pin
         }
         set pin [$driver findITerm A]

@@ -159,27 +159,43 @@ one place. The buffer ``place8185``, which placement's repair put on the
 output of ``u_core.u_dirty.dirty[78]`` (net ``_02154_``), is fed at the tree
 stage from ``dirty[790]`` (net ``_03112_``) through two new buffers
 ``wire10090`` and ``wire10089``. At the same time the scan input of the flop
-after ``dirty[790]`` in the chain moved from ``_03112_`` to ``_02154_``, as
-the tree stage's re-stitch in clock-tree order does (``scan_restitch`` in
-``flow/scan.tcl``). That procedure only reconnects scan inputs to each flop's
-own output net and removes buffers left with no load, so it does not by
-itself move ``place8185``. The two new buffers carry the names that the
-resizer gives to long-wire repair, which the stage runs after the re-stitch;
-which command moved the buffer's input onto the other net has not been found
-yet. The release run's netlists passed equivalence, so the fault needs this
-netlist's buffering to show.
+after ``dirty[790]`` in the chain moved from ``_03112_`` to ``_02154_``.
 
+The tree stage was then run again by hand from the run's ``4_place.odb`` at
+the same thread count, with netlists written between its steps: the input of
+``place8185`` is already on ``_03112_`` right after ``scan_restitch``, and
+repair adds the two buffers after that. The cause is in ``scan_tail_pin``
+(``flow/scan.tcl``). To find the pin that takes a chain's last scan output, it
+walks back from ``scan_out[k]`` through buffers, and the re-stitch then moves
+that pin onto the new tail flop's output. Placement's repair had put
+``place8185`` on ``dirty[78]``'s output net, which fed both the old chain end's
+path to ``scan_out[3]`` and functional logic. The walk went through it, so the
+re-stitch moved the buffer, and with it the functional loads, onto
+``dirty[790]``. The release run's netlists passed equivalence because no
+chain-end buffer there was shared with functional loads.
+
+The walk now stops at a buffer whose output net has any load besides the
+next pin of the path, so only buffers of the chain's own path move. With that
+change the tree stage was run once more by hand from the same ``4_place.odb``
+(10 threads): ``place8185`` keeps ``_02154_``, the stage reads +4.5 ps setup
+and +12.9 ps hold as in the run, and sign-off's equivalence item on its
+``5_cts.odb`` passes (``PASS equiv 6 of 6 items passed``). The stages after it
+have not been rebuilt on the change.
 What did not run
 ----------------
 
-The top's ECO ran on the partition's final views after 13:05. The top's
-sign-off, the hand-off views and the project's own checks (flat timing, IR at
-1.25 times the power, four-state reset, memory BIST and scan shift on the
-final netlists) were still to come when this record was written, and all of
-them rest on the broken partition netlist. ``runs/signoff.csv`` was not
+The top's ECO ran on the partition's final views after 13:05 (-18.9 ps setup
+and -6.9 ps hold before its first round, +5.8 ps and +5.7 ps before its
+third). The top's sign-off, the hand-off views and the project's own checks
+(flat timing, IR at 1.25 times the power, four-state reset, memory BIST and
+scan shift on the final netlists) did not run, and all of them would have
+rested on the broken partition netlist. ``runs/signoff.csv`` was not
 renewed from this run.
 
-Next steps: make the tree stage's chain edits touch scan input pins only,
-and check each stage's netlist against the synthesized one inside the flow,
-so a run stops where the function changes; move the ``cfg_op_*`` port
-registers onto a leaf near the mean; then one ``make signoff`` again.
+The ``make signoff`` run was stopped at 15:08, during the top's third ECO
+round, to free the machine for the check above.
+
+Next steps: check each stage's netlist against the synthesized one inside the
+flow, so that a run stops where the function changes; move the ``cfg_op_*``
+port registers onto a leaf near the mean; then one ``make signoff`` again on
+the fixed chain walk.

@@ -42,7 +42,10 @@ in every mode, shift included), but the clock tree stage changed the logic of
 the 40 DDR5 writeback output registers, so equivalence, the gate-level runs,
 power and IR fail, and 13 port registers are up to 0.0615 ns from the mean
 clock arrival against 0.05 ns. The top's sign-off and the project's own checks
-on that run were not recorded. The rows are in `signoff/pending`. The table
+did not run. The logic change came from the scan chains' re-stitch, which
+moved a buffer shared by a chain end and functional logic; the re-stitch now
+leaves such buffers alone, and the tree stage rerun on it passes sign-off's
+equivalence item, but the layout has not been rebuilt on it. The rows are in `signoff/pending`. The table
 below gives the release run's figures, of the RTL before the fixes, unless a
 row names the fault-fix run.
 
