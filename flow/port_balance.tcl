@@ -128,7 +128,13 @@ proc clock_pin_of {inst} {
 # estimates (see flow/grt.tcl). A plan is {moves unplaced}: moves a list of {iterm net},
 # unplaced a dict from a leaf net to its late port registers that found no leaf. Leaf
 # drivers whose names match skip are left out.
-proc plan_port_registers {bound window reach {max_loads 20} {skip ""}} {
+#
+# A leaf takes at most max_added registers from one plan. The leaf's arrival is read
+# before the move, and the registers moved there add their pins and their wire: in the
+# fault-fix run's tree stage, 11 registers were hung on one split leaf of 5 loads, read
+# at +7.4 ps, from up to 19 um away; at global route its registers read +64 ps, and the
+# ECO found no leaf in reach for them (port register skew 61.5 ps at sign-off).
+proc plan_port_registers {bound window reach {max_loads 20} {skip ""} {max_added 4}} {
     global clock_source_memo
     array unset clock_source_memo
     set block [ord::get_db_block]
@@ -178,7 +184,7 @@ proc plan_port_registers {bound window reach {max_loads 20} {skip ""}} {
             lappend arrivals [slow_arrival [sta::find_pin "[$driver getName]/Y"]]
         }
         lassign [$driver getLocation] x y
-        lappend leaves [list $net $source [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}] $x $y $loads]
+        lappend leaves [list $net $source [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}] $x $y $loads 0]
     }
 
     set registers {}
@@ -207,9 +213,9 @@ proc plan_port_registers {bound window reach {max_loads 20} {skip ""}} {
         set best ""
         set best_distance 0
         foreach leaf $leaves {
-            lassign $leaf net leaf_source arrival x y loads
+            lassign $leaf net leaf_source arrival x y loads added
             set distance [expr {(abs($x - $inst_x) + abs($y - $inst_y)) / double($dbu)}]
-            if {$leaf_source ne $source || $net eq [$iterm getNet] || $loads >= $max_loads
+            if {$leaf_source ne $source || $net eq [$iterm getNet] || $loads >= $max_loads || $added >= $max_added
                     || abs($arrival - $mean) > $window || $distance > $reach} {
                 continue
             }
@@ -226,7 +232,9 @@ proc plan_port_registers {bound window reach {max_loads 20} {skip ""}} {
             }
             continue
         }
-        lset leaves [lsearch -exact -index 0 $leaves [lindex $best 0]] 5 [expr {[lindex $best 5] + 1}]
+        set chosen [lsearch -exact -index 0 $leaves [lindex $best 0]]
+        lset leaves $chosen 5 [expr {[lindex $best 5] + 1}]
+        lset leaves $chosen 6 [expr {[lindex $best 6] + 1}]
         puts [format "port register %s at %+.1f ps from the mean to move from %s to %s (leaf at %+.1f ps, %.1f um away)" \
                   $name $offset [[$iterm getNet] getName] [[lindex $best 0] getName] [expr {[lindex $best 2] - $mean}] $best_distance]
         lappend moves [list $iterm [lindex $best 0]]
