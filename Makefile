@@ -9,7 +9,7 @@ export PYTHONDONTWRITEBYTECODE := 1
 include flow/flow.mk
 
 .PHONY: test ci ci-function ci-physical check-model check-leaf bench bench-partition bench-top early early-partition early-top \
-        flat-timing ir-check flow-check-final four-state-reset bist-netlist scan-shift \
+        flat-timing ir-check flow-check-final four-state-reset bist-netlist scan-shift stage-equiv \
         model signoff signoff-partition signoff-top own-checks throughput-depths handoff-readback clean
 
 # The test command that CI runs
@@ -104,6 +104,7 @@ TOP_THREADS ?= 4
 # failed stage again, on the same files.
 signoff:
 	$(MAKE) THREADS=$(PARTITION_THREADS) $(PARTITION)/5_cts.odb
+	$(MAKE) stage-equiv STAGE=5_cts
 	status=0; partition_signoff=; \
 	$(MAKE) THREADS=$(TOP_THREADS) $(TOP)/7_route.odb & top_route=$$!; \
 	if $(MAKE) THREADS=$(PARTITION_THREADS) $(PARTITION)/8_final.gds $(PARTITION)/tag_partition.lef; then \
@@ -120,6 +121,14 @@ signoff:
 	  $(MAKE) -k -j 3 own-checks || status=1; \
 	fi; \
 	exit $$status
+
+# Sign-off's equivalence check on one of the partition's stage databases
+# The tree stage stitches the scan chains again and moves clock pins, and the run stops
+# there if the netlist no longer matches the synthesized one: in the fault-fix run a
+# re-stitch that changed 40 registers' function went unseen until the final sign-off.
+STAGE ?= 5_cts
+stage-equiv: $(PARTITION)/$(STAGE).odb
+	$(SIGNOFF) run signoff/tag_partition.toml --only equiv -D stage=$(STAGE) --out build/signoff/tag_partition.equiv-$(STAGE) -j $(JOBS)
 
 # RECORD=1 renews runs/signoff.csv with the run's figures (sign-off's record check)
 signoff-partition: $(PARTITION)/8_final.gds

@@ -1,9 +1,13 @@
 include = "signoff/tag_partition.limits.toml"
 design = "designs/tag_partition.json"
 
+# The database judged: the final one, or a stage's with -D stage=NAME (make stage-equiv)
+[vars]
+stage = "8_final"
+
 [files]
 synth = "build/flow/tag_partition/1_synth.v"
-odb = "build/flow/tag_partition/8_final.odb"
+odb = "build/flow/tag_partition/$stage.odb"
 gds = "build/flow/tag_partition/8_final.gds"
 
 [[macro]]

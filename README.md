@@ -170,7 +170,8 @@ Debian archive when it is missing. Python scripts use the standard library.
 | `make throughput-depths` | the workload and hit runs at merge-buffer depths 16 and 32 |
 | `make partition-place`, `make top-place` | the flow of one level to placement |
 | `make partition-gds`, `make top-gds` | the flow of one level to GDS (`ECO_REPAIR=0` lets the routed database through the ECO stage unrepaired) |
-| `make signoff` | both levels to GDS, `signoff run` at each (the partition's beside the top's flow), the hand-off views and the project's own checks; `RECORD=1` renews `runs/signoff.csv` |
+| `make signoff` | both levels to GDS (stopping if the partition's tree stage changed its function), `signoff run` at each (the partition's beside the top's flow), the hand-off views and the project's own checks; `RECORD=1` renews `runs/signoff.csv` |
+| `make stage-equiv STAGE=5_cts` | sign-off's equivalence check alone on one of the partition's stage databases; `make signoff` runs it on the tree stage's and stops if it fails |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of each level in `build/handoff/` |
 | `make own-checks` | the project's own sign-off scripts: final floorplan and scan checks, flat timing, IR at 1.25 times the power, four-state reset, memory BIST and scan shift on the final netlists |
 
