@@ -128,13 +128,7 @@ proc clock_pin_of {inst} {
 # estimates (see flow/grt.tcl). A plan is {moves unplaced}: moves a list of {iterm net},
 # unplaced a dict from a leaf net to its late port registers that found no leaf. Leaf
 # drivers whose names match skip are left out.
-#
-# A leaf takes at most max_added registers from one plan. The leaf's arrival is read
-# before the move, and the registers moved there add their pins and their wire: in the
-# fault-fix run's tree stage, 11 registers were hung on one split leaf of 5 loads, read
-# at +7.4 ps, from up to 19 um away; at global route its registers read +64 ps, and the
-# ECO found no leaf in reach for them (port register skew 61.5 ps at sign-off).
-proc plan_port_registers {bound window reach {max_loads 20} {skip ""} {max_added 4}} {
+proc plan_port_registers {bound window reach {max_loads 20} {skip ""}} {
     global clock_source_memo
     array unset clock_source_memo
     set block [ord::get_db_block]
@@ -184,7 +178,7 @@ proc plan_port_registers {bound window reach {max_loads 20} {skip ""} {max_added
             lappend arrivals [slow_arrival [sta::find_pin "[$driver getName]/Y"]]
         }
         lassign [$driver getLocation] x y
-        lappend leaves [list $net $source [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}] $x $y $loads 0]
+        lappend leaves [list $net $source [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}] $x $y $loads]
     }
 
     set registers {}
@@ -213,9 +207,9 @@ proc plan_port_registers {bound window reach {max_loads 20} {skip ""} {max_added
         set best ""
         set best_distance 0
         foreach leaf $leaves {
-            lassign $leaf net leaf_source arrival x y loads added
+            lassign $leaf net leaf_source arrival x y loads
             set distance [expr {(abs($x - $inst_x) + abs($y - $inst_y)) / double($dbu)}]
-            if {$leaf_source ne $source || $net eq [$iterm getNet] || $loads >= $max_loads || $added >= $max_added
+            if {$leaf_source ne $source || $net eq [$iterm getNet] || $loads >= $max_loads
                     || abs($arrival - $mean) > $window || $distance > $reach} {
                 continue
             }
@@ -232,9 +226,7 @@ proc plan_port_registers {bound window reach {max_loads 20} {skip ""} {max_added
             }
             continue
         }
-        set chosen [lsearch -exact -index 0 $leaves [lindex $best 0]]
-        lset leaves $chosen 5 [expr {[lindex $best 5] + 1}]
-        lset leaves $chosen 6 [expr {[lindex $best 6] + 1}]
+        lset leaves [lsearch -exact -index 0 $leaves [lindex $best 0]] 5 [expr {[lindex $best 5] + 1}]
         puts [format "port register %s at %+.1f ps from the mean to move from %s to %s (leaf at %+.1f ps, %.1f um away)" \
                   $name $offset [[$iterm getNet] getName] [[lindex $best 0] getName] [expr {[lindex $best 2] - $mean}] $best_distance]
         lappend moves [list $iterm [lindex $best 0]]
@@ -316,8 +308,43 @@ proc apply_port_plan {plan {tap_prefix ""}} {
     return [expr {[llength $moves] + $tapped}]
 }
 
+# The moves are read again once made, on parasitics estimated anew. The plan reads a
+# leaf's arrival before it hangs anything there, and the registers it hangs there add
+# their pins and their wire: in the fault-fix run's tree stage, 13 port registers read
+# at -22 ps were hung on one split leaf of 5 loads read at +7.4 ps, from 7 to 19 um away,
+# and read +20 to +24 ps at the end of the stage; global routing put them at +46 to +64 ps, no leaf
+# near the mean lay in reach at global route or in the ECO, and sign-off's port register
+# skew failed at 61.5 ps. A moved register that reads beyond the bound and further from
+# the mean than before its move goes back to the net it came from.
 proc balance_port_registers {bound window reach {max_loads 20} {tap_prefix port_clkbuf}} {
-    return [apply_port_plan [plan_port_registers $bound $window $reach $max_loads] $tap_prefix]
+    set plan [plan_port_registers $bound $window $reach $max_loads]
+    set mean [mean_clock_arrival clk slow]
+    set before {}
+    foreach move [lindex $plan 0] {
+        set iterm [lindex $move 0]
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        lappend before [list $iterm [$iterm getNet] $name [expr {[slow_arrival [sta::find_pin $name]] - $mean}]]
+    }
+    set count [apply_port_plan $plan $tap_prefix]
+    estimate_parasitics -placement
+    set mean [mean_clock_arrival clk slow]
+    set undo {}
+    foreach entry $before {
+        lassign $entry iterm net name offset
+        set after [expr {[slow_arrival [sta::find_pin $name]] - $mean}]
+        if {abs($after) > $bound && abs($after) > abs($offset)} {
+            puts [format "port register %s read %+.1f ps once moved (%+.1f ps before), back to %s" \
+                      $name $after $offset [$net getName]]
+            lappend undo [list $iterm $net]
+        }
+    }
+    foreach entry $undo {
+        lassign $entry iterm net
+        $iterm disconnect
+        $iterm connect $net
+    }
+    puts "port registers: [llength $undo] of the moves read further from the mean once made and went back"
+    return [expr {$count - [llength $undo]}]
 }
 
 # Each port register's offset from the mean clock arrival at the slow corner, for the
