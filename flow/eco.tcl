@@ -66,6 +66,7 @@ source flow/load_groups.tcl
 source flow/eco_hold.tcl
 source flow/eco_electrical.tcl
 source flow/port_balance.tcl
+source flow/eco_scan.tcl
 set clock_slew_bound 55.0
 
 # Port registers far from the mean clock arrival, hung on a nearby leaf near it: the move
@@ -73,8 +74,31 @@ set clock_slew_bound 55.0
 # this round has just split (skip) has no extracted parasitics yet and reads too early:
 # registers hung on such leaves in the partition's first two rounds of a rebuild read
 # +36 to +68 ps once routed.
+#
+# A register that finds no leaf then may take one within twice the window with up to four
+# loads more, read on the same parasitics before anything moves, if no move of the first
+# plan goes there: on the routed partition of the second run after the fault-fix run,
+# req_mask_q[0] read +51 ps with no leaf in reach within 10 ps of the mean, while leaves
+# of 20 loads read -17 and +13 ps 7 and 11 um away.
 proc eco_port_moves {bound window reach skip {max_loads 20}} {
-    return [apply_port_plan [plan_port_registers $bound $window $reach $max_loads $skip]]
+    set plan [plan_port_registers $bound $window $reach $max_loads $skip]
+    set moved {}
+    set targets {}
+    foreach move [lindex $plan 0] {
+        dict set moved [lindex $move 0] 1
+        dict set targets [lindex $move 1] 1
+    }
+    puts "ECO port registers: leaves within [expr {2 * $window}] ps of the mean with fewer than [expr {$max_loads + 4}] loads, for the registers that found none"
+    set wide [plan_port_registers $bound [expr {2 * $window}] $reach [expr {$max_loads + 4}] $skip]
+    set extra {}
+    foreach move [lindex $wide 0] {
+        lassign $move iterm net
+        if {![dict exists $moved $iterm] && ![dict exists $targets $net]} {
+            lappend extra $move
+        }
+    }
+    puts "ECO port registers: [llength [lindex $plan 0]] moves within $window ps, [llength $extra] more within [expr {2 * $window}] ps"
+    return [apply_port_plan [list [concat [lindex $plan 0] $extra] {}]]
 }
 
 # A master's footprint: its name without the threshold-voltage flavour. The kit's three
@@ -219,6 +243,11 @@ foreach round $rounds {
     # parasitics move to a nearby leaf of the same clock source near the mean, as the tree
     # stage does (flow/port_balance.tcl); the tree stage of the partition's last rebuild
     # left two of them at +41 and +43 ps, and routing spreads the arrivals further.
+    # Chain ends more than 40 ps from the mean trade places with a nearby flop near it
+    # (flow/eco_scan.tcl), before the port registers' moves, which they then join.
+    if {$design eq "tag_partition" && [catch {eco_scan_ends 40.0 20.0} message]} {
+        puts "ECO scan ends: the trades stopped on an error, the repair goes on: $message"
+    }
     if {$design eq "tag_partition" && [catch {eco_port_moves 40.0 10.0 20.0 eco${round}_*} message]} {
         puts "ECO port registers: the moves stopped on an error, the repair goes on: $message"
     }

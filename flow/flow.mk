@@ -139,7 +139,7 @@ $(PARTITION)/7_route.odb: $(PARTITION)/7_route.stamp
 	@echo "$$(cat $@.start) $$(date +%s)" > $@.time && rm -f $@.start
 
 $(PARTITION)/7_eco.stamp: FORCE | $(PARTITION)/7_route.odb
-	$(STAMP) $@ $(PARTITION)/7_route.odb flow/eco.tcl flow/eco_hold.tcl flow/eco_electrical.tcl flow/port_balance.tcl flow/load_groups.tcl $(COMMON_TCL) constraints/tag_partition.sdc --value eco_repair=$(ECO_REPAIR) \
+	$(STAMP) $@ $(PARTITION)/7_route.odb flow/eco.tcl flow/eco_scan.tcl flow/eco_hold.tcl flow/eco_electrical.tcl flow/port_balance.tcl flow/load_groups.tcl $(COMMON_TCL) constraints/tag_partition.sdc --value eco_repair=$(ECO_REPAIR) \
 	  --value eco_rounds=$(ECO_ROUNDS)
 
 $(PARTITION)/7_eco.odb: $(PARTITION)/7_eco.stamp
@@ -267,7 +267,7 @@ $(TOP)/7_route.odb: $(TOP)/7_route.stamp
 	@echo "$$(cat $@.start) $$(date +%s)" > $@.time && rm -f $@.start
 
 $(TOP)/7_eco.stamp: FORCE | $(TOP)/7_route.odb $(PARTITION)/tag_partition.lef
-	$(STAMP) $@ $(TOP)/7_route.odb flow/eco.tcl flow/eco_hold.tcl flow/eco_electrical.tcl flow/port_balance.tcl flow/load_groups.tcl $(COMMON_TCL) constraints/hbm_tag_ctrl.sdc $(PARTITION_VIEWS) --value eco_repair=$(TOP_ECO_REPAIR) \
+	$(STAMP) $@ $(TOP)/7_route.odb flow/eco.tcl flow/eco_scan.tcl flow/eco_hold.tcl flow/eco_electrical.tcl flow/port_balance.tcl flow/load_groups.tcl $(COMMON_TCL) constraints/hbm_tag_ctrl.sdc $(PARTITION_VIEWS) --value eco_repair=$(TOP_ECO_REPAIR) \
 	  --value eco_rounds=$(ECO_ROUNDS)
 
 $(TOP)/7_eco.odb: $(TOP)/7_eco.stamp
