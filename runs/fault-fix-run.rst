@@ -181,6 +181,7 @@ change the tree stage was run once more by hand from the same ``4_place.odb``
 and +12.9 ps hold as in the run, and sign-off's equivalence item on its
 ``5_cts.odb`` passes (``PASS equiv 6 of 6 items passed``). The stages after it
 have not been rebuilt on the change.
+
 What did not run
 ----------------
 
@@ -199,3 +200,106 @@ Next steps: check each stage's netlist against the synthesized one inside the
 flow, so that a run stops where the function changes; move the ``cfg_op_*``
 port registers onto a leaf near the mean; then one ``make signoff`` again on
 the fixed chain walk.
+
+The second run
+--------------
+
+Three flow changes followed the fault-fix run's diagnosis:
+
+* fbeba96, ``flow/scan.tcl``: the chain-end walk stops at a buffer that also
+  feeds functional logic (above).
+* 85f45f3, ``Makefile`` and the partition's sign-off configuration:
+  ``make stage-equiv STAGE=NAME`` runs sign-off's equivalence item alone on
+  one of the partition's stage databases, and ``make signoff`` runs it on the
+  tree stage's database and stops there if it fails. On the fault-fix run's
+  ``5_cts.odb`` it fails on the same 40 registers (``FAIL equiv 5 of 6 items
+  passed``).
+* 1eb972b, ``flow/port_balance.tcl``: after the tree stage's port register
+  moves, the parasitics are estimated again and every moved register that
+  now reads beyond the bound and further from the mean than before goes back
+  to its own net. All 13 registers over the skew bound at the fault-fix run's
+  sign-off had been moved at its tree stage from about -22 ps onto one split
+  leaf read at +7.4 ps (5 loads), 7 to 19 um away; they read +20 to +24 ps at
+  the end of that stage, +46 to +64 ps at global route, and no ECO round found
+  a leaf near the mean in reach for them.
+
+Before 1eb972b, 47c8163 tried a cap of four registers that one plan may hang
+on one leaf. ``make signoff RECORD=1`` of a clean clone of 47c8163 started at
+16:17 (``/var/cache/danangor-tag/run3``). Its placement was byte-identical to
+the fault-fix run's. Its tree stage passed sign-off's equivalence item
+(run by hand, 6 of 6), but the cap left many registers with no leaf: the tree
+stage moved 43 registers where the fault-fix run moved 66, and global route
+read +0.6 ps setup (the fault-fix run +20.0 ps) with port registers up to
++88.9 ps (``req_id_q[0]``; the fault-fix run +64.3 ps). The run was stopped
+there, at 17:08, and 1eb972b replaced the cap.
+
+A check of the top, not part of any run: sign-off's slack item alone on the
+fault-fix run's top ``8_final.odb`` (with that run's partition views, whose
+netlist had the broken buffer) passed in every mode, shift included (``PASS
+slack 69 of 69 items``, +5.8 ps setup and +5.8 ps hold).
+
+``make signoff RECORD=1`` of a clean clone of 1eb972b started at 17:05
+(``/var/cache/danangor-tag/run4``). Its build folder began as a copy of the
+stopped run's synthesis, floorplan, grid and placement of the partition, whose
+inputs are unchanged by 1eb972b (the stages' stamps matched, and make started
+at the tree stage); everything from the tree stage on, and all of the top,
+was built in this run. The partition at 10 threads:
+
+* tree stage: the plan moved 66 port registers and added 4 taps; 23 moves
+  read further from the mean once made and went back, among them all 13 of
+  the fault-fix run's skew misses (``cfg_op_set_q[4]``: -22.9 ps before, +23.6
+  ps on the new leaf, back to ``clknet_leaf_141_clk_regs``). +4.1 ps setup,
+  +12.9 ps hold; port registers at most +61.0 ps from the mean
+  (``stat_fill_pending``, moved at global route).
+* ``make stage-equiv STAGE=5_cts`` in the run: ``PASS equiv 6 of 6 items
+  passed``.
+* global route: +20.0 ps setup, +10.0 ps hold. Port registers at most +66.2 ps
+  from the mean, at ``u_core.u_lookup.rd_op_q[34]``, the head of scan chain
+  0 (-3.0 ps at the tree stage, where the re-stitch chose it as the chain's
+  head); no leaf of its clock gate lay in reach. Next are ``req_mask_q[7]``,
+  ``[2]`` and ``[0]`` at +49.3 ps; the fault-fix run had 13 registers from
+  +45.6 to +64.3 ps here.
+* detailed route: 0 violations. The ECO read -32.6 ps setup and -4.4 ps hold
+  before its first round (the fault-fix run -43.4 ps and +2.2 ps) and +1.8 ps
+  and +6.3 ps before its second. Its port register step found 10 registers
+  more than 40 ps from the mean and moved 2; ``rd_op_q[34]`` read +73.9 ps,
+  ``req_mask_q[0]``, ``[2]`` and ``[7]`` +51 ps, all with no leaf in reach.
+
+On that routed database with its extracted parasitics (a session of its own,
+outside the flow), every leaf of ``rd_op_q[34]``'s clock gate within 15 um read
++58 to +128 ps from the mean and those near the mean lay 75 um away or more:
+the delay sits in the wire from ``clkbuf_3_6__f_u_core.u_lookup.rd_clk`` to
+the leaf buffer ``clkleaf_538978`` (79.8 ps for that stage at SS), so no move
+of the clock pin could help. For ``req_mask_q[0]`` the leaves within 20 um
+read -20 to -17 ps or +12 to +13 ps with 20 loads each, outside the ECO's
+10 ps window and at its load limit. Taps at the ECO, a buffer fed from the
+leaf buffer's input, were tried on the fault-fix run's final database and read
+later, not earlier (``cfg_op_set_q[4]`` +54.0 against +53.3 ps, placement
+estimates), so they were not used.
+
+6eb3a5f changes the ECO stage alone (``flow/eco_scan.tcl``, ``flow/eco.tcl``):
+
+* a chain end more than 40 ps from the mean on the extracted parasitics
+  trades places in the chains with the nearest scan flop within 20 um that
+  reads within 20 ps and is neither a port register nor next to it in a
+  chain: the two scan inputs swap nets, and so do the first pins of the two
+  links out;
+* the port register step plans a second time, on the same parasitics, with
+  twice the window and up to four loads more, for the registers that the
+  first plan left, onto leaves that the first plan does not use.
+
+Tried on the routed database above without routing: ``rd_op_q[34]`` trades
+with ``q_set[6]`` (+3.6 ps, 1.3 um away), 8 registers move instead of 2
+(``req_mask_q[*]`` to ``clknet_leaf_145_clk_regs`` at -16.9 ps, 2 to 7 um
+away), ``scripts/check_scan.py`` passes on the result (4 chains, 12,097
+flops) and sign-off's equivalence item passes on it (``PASS equiv 6 of 6
+items passed``).
+
+The run's ECO was in its second round at 19:50 when it was stopped, since its
+port register misses would have failed sign-off's clocks item. The top had
+finished detailed routing by then with 0 violations (+19.9 ps setup and
++10.2 ps hold at global route). ``make signoff RECORD=1`` of a clean clone of
+6eb3a5f started at 19:51 (``/var/cache/danangor-tag/run5``) on the same build
+folder: every stage up to both levels' detailed routing was up to date by its
+stamp, sign-off's equivalence item passed again on the tree stage's database,
+and the partition's ECO started again from its first round.

@@ -252,6 +252,36 @@ views, so slack near the macros is an estimate.
      - 0 (global route)
      - 0 after routing
      - 26,928 synthesized, 322,653 um routed
+   * - leaf cap of four port registers per plan (``fault-fix-run.rst``)
+     - 47c8163
+     - ``tag_partition``
+     - global route (stopped)
+     - +0.6 at global route
+     - 0
+     - +10.2 ps (global route)
+     - 0 (global route)
+     - not run
+     - placement byte-identical to the fault-fix run's; port registers up to +88.9 ps at global route
+   * - tree stage moves read again (``fault-fix-run.rst``)
+     - 1eb972b
+     - ``tag_partition``
+     - ECO round 2 (stopped)
+     - +20.0 at global route; -32.6 routed, +1.8 after ECO round 1
+     - 0
+     - +10.0 ps (global route), +6.3 ps after ECO round 1
+     - 0 (global route)
+     - 0 after routing
+     - 23 of 66 tree stage moves put back; tree stage passes equiv; 4 port registers over 50 ps routed
+   * - tree stage moves read again, top (``fault-fix-run.rst``)
+     - 1eb972b
+     - ``hbm_tag_ctrl``
+     - detailed route
+     - +19.9 at global route
+     - 0
+     - +10.2 ps (global route)
+     - 0 (global route)
+     - 0 after routing
+     - the top's stages to routing, reused by the run of 6eb3a5f
 
 The clean-checkout CI run of 01c795b, after the deadlock fix in 8e576d1, placed
 the partition at -3.0 ps worst slack (within the 50 ps goal); the top was not
@@ -291,6 +321,8 @@ Records:
 * ``fault-fix-run.rst``: the two RTL fixes and the shift-mode SDCs after
   release 1.0, one ``make signoff`` of commit cf7803a from a clean checkout, the
   partition's sign-off and the stage at which its netlist stopped matching the
-  synthesized one.
+  synthesized one; then the second run: the flow's fixes for the chain-end
+  walk and the port register skew, and ``make signoff`` of 47c8163, 1eb972b and
+  6eb3a5f on one build folder.
 * ``signoff.csv``: sign-off's figures of the recorded runs (written by
   ``signoff run --record``).

@@ -42,10 +42,17 @@ in every mode, shift included), but the clock tree stage changed the logic of
 the 40 DDR5 writeback output registers, so equivalence, the gate-level runs,
 power and IR fail, and 13 port registers are up to 0.0615 ns from the mean
 clock arrival against 0.05 ns. The top's sign-off and the project's own checks
-did not run. The logic change came from the scan chains' re-stitch, which
-moved a buffer shared by a chain end and functional logic; the re-stitch now
-leaves such buffers alone, and the tree stage rerun on it passes sign-off's
-equivalence item, but the layout has not been rebuilt on it. The rows are in `signoff/pending`. The table
+did not run.
+
+The flow has been fixed since (`runs/fault-fix-run.rst`, "The second run"):
+the scan re-stitch leaves buffers shared with functional logic alone, and
+`make signoff` stops if sign-off's equivalence item fails on the partition's
+tree stage; the tree stage reads its port register moves again and puts back
+those that made a register worse; the ECO trades a late scan chain end with a
+nearby flop and gives port registers with no leaf a wider window. A run of
+6eb3a5f on those fixes passes equivalence at the tree stage and had reached
+the partition's ECO when this commit was made; no final database of the fixed
+flow has been signed off yet. The rows are in `signoff/pending`. The table
 below gives the release run's figures, of the RTL before the fixes, unless a
 row names the fault-fix run.
 
@@ -61,6 +68,11 @@ Known weaknesses, none of which fails a check:
   OpenSTA passes no clock); flat timing did, with +2.5 ps of hold. The SDCs of
   this commit time them.
 
+- Port register skew rests on heuristics that each stage applies on its own
+  parasitics: the tree stage moves clock pins on placement estimates, and
+  routing moved one chain end from -3 to +74 ps. The ECO's chain-end trade
+  and wider leaf window (6eb3a5f) were tried on one routed database without
+  routing, not yet through a whole ECO.
 - Timing margins are thin: +5.6 ps setup and +5.2 ps hold in the partition,
   +5.4 ps and +5.9 ps at the top, +2.5 ps of hold in flat timing; the top's
   worst output slew is 0.3183 ns against 0.32 ns.
