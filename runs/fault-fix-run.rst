@@ -303,3 +303,30 @@ finished detailed routing by then with 0 violations (+19.9 ps setup and
 folder: every stage up to both levels' detailed routing was up to date by its
 stamp, sign-off's equivalence item passed again on the tree stage's database,
 and the partition's ECO started again from its first round.
+
+The run of 6eb3a5f, up to the end of its session (all figures from its logs):
+
+* ECO round 1 (from 19:53): ``rd_op_q[34]`` (+73.8 ps) traded places with
+  ``q_set[6]`` (+3.6 ps, 1.3 um away), and 8 port registers moved (2 in the
+  10 ps window, 6 more in the 20 ps one); +1.8 ps setup and +6.3 ps hold after
+  it. Before round 2, on the newly extracted parasitics, no port register lay
+  more than 40 ps from the mean (``scan ends: every chain end within 40 ps of
+  the mean``), nor before round 3.
+* after round 2: +5.5 ps and +6.3 ps; before round 3 +2.4 ps; after round 3
+  +5.5 ps setup and +6.3 ps hold, 0 router violations. The ECO stage took
+  105 minutes.
+* final stage: **-19.7 ps setup** (hold +6.3 ps) on one path, ``rst_n`` to
+  ``pch0_cpl_credit`` through ``_74382_`` (AND2x2, 151.8 ps of slew into 18.2
+  fF) and the output buffer; the next path, to ``pch1_cpl_credit``, has
+  +70.4 ps. The final stage's port budget counts from
+  ``u_core.hist_state[181]``, whose clock arrives at 448.0 ps. The ECO's last
+  reading was +5.5 ps. Why the two stages disagree by 25 ps on this path has not
+  been found yet. The two candidates are the budget's reference register,
+  which each stage picks when it reads the constraints, and the final stage's
+  parasitics. Neither has been checked.
+
+The partition's GDS was written at 21:49. Its abstract was being made, and
+its sign-off and the top's ECO had not started, when the session that started
+the run ended. So no sign-off has judged this run. The stages up to
+``8_final.gds`` of the partition and ``7_route.odb`` of the top are in the
+build folder ``/var/cache/danangor-tag/run4-build``.

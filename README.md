@@ -50,9 +50,12 @@ the scan re-stitch leaves buffers shared with functional logic alone, and
 tree stage; the tree stage reads its port register moves again and puts back
 those that made a register worse; the ECO trades a late scan chain end with a
 nearby flop and gives port registers with no leaf a wider window. A run of
-6eb3a5f on those fixes passes equivalence at the tree stage and had reached
-the partition's ECO when this commit was made; no final database of the fixed
-flow has been signed off yet. The rows are in `signoff/pending`. The table
+6eb3a5f on those fixes passes equivalence at the tree stage. Its ECO brought
+every port register within 40 ps of the mean clock arrival and ended at
++5.5 ps setup. Its final stage, though, reads -19.7 ps on one feedthrough path
+(`rst_n` to `pch0_cpl_credit`), and the cause is not yet found. The run has
+built the partition's GDS and the top up to detailed routing. Neither sign-off
+has judged it yet. The rows are in `signoff/pending`. The table
 below gives the release run's figures, of the RTL before the fixes, unless a
 row names the fault-fix run.
 
