@@ -379,7 +379,7 @@ of different lines may be paired and reported in any order; those of one line
 are paired with that line's readouts, and reported, in the order received,
 since the block frees its oldest writeback of a line on each report. The
 block holds reads and uncached writes of a line until the writebacks of that
-line sent before their verdict are reported, so the queue needs no ordering
+line created before their verdict are reported, so the queue needs no ordering
 of its own between writebacks and the pseudo-channels' DDR5 accesses of the
 same line.
 

@@ -188,8 +188,8 @@ may be paired and reported in any order. Those of one line must be paired with
 that line's readouts, and reported, in the order the queue received them. Reads
 of a line that the partition sends towards DDR5 (``MISS``, ``UNC_RD``) and
 uncached writes (``UNC_WR``) are held by the partition until every writeback
-of that line that was sent before their verdict has been reported, so DDR5
-never serves a line older than the request. A writeback sent after the verdict
+of that line that was created before their verdict has been reported, so DDR5
+never serves a line older than the request. A writeback created after the verdict
 does not hold them, and its readout may follow them on the pseudo-channel.
 Initial credits: 8 writeback credits held by the partition, 4 completion
 credits held by the queue.

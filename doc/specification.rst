@@ -253,8 +253,9 @@ its lowest uncorrectable way if it has one, otherwise ``TAG_CE`` for its
 lowest corrected way; the other corrected ways are scrubbed by the same row
 write without an event. ``FLUSH_WAY``, ``INVAL_WAY`` and ``INJECT`` also scrub
 a corrected way (other than the way an ``INJECT`` names) and log ``TAG_CE``
-for it. No firmware operation logs ``TAG_UE``, and poison updates and
-``QCLEAR`` neither scrub nor log a tag event.
+for it. No firmware operation logs ``TAG_UE``. Poison updates and ``QCLEAR``
+log no tag event, and a poison update that sets a way's poison bit rewrites
+the row, which scrubs its corrected ways without an event.
 
 The tag of a UE way is unknown, so nothing can name its line. A clean UE way
 holds nothing that DDR5 lacks, and ``INVAL_WAY`` makes it invalid without a
