@@ -2,7 +2,8 @@
 source flow/common.tcl
 
 set ::clock_tree_built 1
-load_stage $stage_dir/7_eco.odb
+read_timing_views
+read_db $stage_dir/7_eco.odb
 
 # Database and DEF before extraction, which drops the router's patches
 write_db $stage_dir/8_final.odb
@@ -16,6 +17,12 @@ write_spef $stage_dir/8_final.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $stage_dir/8_final.spef
 }
+# The constraints are read once the parasitics are, as in the ECO stage: the port
+# budgets count from the register nearest the mean clock arrival, and the reset's
+# feedthrough budget from the mean itself, both measured when the constraints are read.
+# Read on the database alone, without wires, the partition's mean read 269 ps against
+# sign-off's 408, and the register chosen then read 448 ps on the extracted wires.
+read_constraints
 
 # Reports
 check_constraints
