@@ -101,6 +101,38 @@ proc eco_port_moves {bound window reach skip {max_loads 20}} {
     return [apply_port_plan [list [concat [lindex $plan 0] $extra] {}]]
 }
 
+# The top's own port registers on clk, for a script run with them alone
+# Sign-off holds the top's own registers on clk within 50 ps of clk's mean arrival. The
+# top's port registers also count the partitions' clock pins, whose insertion delay lies
+# inside them (about 350 ps before the mean at the top), and the registers on tck and
+# hclk, which have clocks of their own (about 570 ps before clk's mean): moved onto clk's
+# leaves, each would be wrong. In the run of 87d48cf the top's ECO made no move, and
+# sign-off read three request queue registers at +78.5 ps (fab1_req_addr[3], [4] and [7])
+# and the scan chain end bank_wdata_q[45] at +56.7 ps; on that routed database the plan
+# below finds leaves at +10.4 to +17.5 ps for all four, 4 to 7 um away, within the second
+# plan's window.
+proc own_clk_port_registers {script} {
+    rename port_registers all_port_registers
+    proc port_registers {} {
+        set kept {}
+        dict for {inst ports} [all_port_registers] {
+            if {[[$inst getMaster] isBlock]} {
+                continue
+            }
+            set iterm [clock_pin_of $inst]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [clock_source_of [$iterm getNet]] ne "port:clk"} {
+                continue
+            }
+            dict set kept $inst $ports
+        }
+        return $kept
+    }
+    set status [catch {uplevel 1 $script} result options]
+    rename port_registers ""
+    rename all_port_registers port_registers
+    return -options $options $result
+}
+
 # A master's footprint: its name without the threshold-voltage flavour. The kit's three
 # flavours of a cell differ only in the implant layer of their obstructions, so a
 # repair that swaps a cell's flavour leaves its pins and its wires where they were,
@@ -249,6 +281,9 @@ foreach round $rounds {
         puts "ECO scan ends: the trades stopped on an error, the repair goes on: $message"
     }
     if {$design eq "tag_partition" && [catch {eco_port_moves 40.0 10.0 20.0 eco${round}_*} message]} {
+        puts "ECO port registers: the moves stopped on an error, the repair goes on: $message"
+    }
+    if {$design eq "hbm_tag_ctrl" && [catch {own_clk_port_registers {eco_port_moves 40.0 10.0 20.0 eco${round}_*}} message]} {
         puts "ECO port registers: the moves stopped on an error, the repair goes on: $message"
     }
 
