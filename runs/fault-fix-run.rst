@@ -330,3 +330,156 @@ its sign-off and the top's ECO had not started, when the session that started
 the run ended. So no sign-off has judged this run. The stages up to
 ``8_final.gds`` of the partition and ``7_route.odb`` of the top are in the
 build folder ``/var/cache/danangor-tag/run4-build``.
+
+The run of 87d48cf
+------------------
+
+What the last section left open was read first on the build folder's own
+files. The run log of 6eb3a5f shows that the partition's sign-off had in fact
+started at 21:45, on the final database above, and that its slack item had
+passed (``PASS slack 54 of 54 items``) before the session ended: sign-off
+reads ``rst_n`` to ``pch0_cpl_credit`` at +133 ps. Its budget is
+``set_max_delay -ignore_clock_latency`` of the period, the 550 ps south input
+delay and the mean clock arrival, and sign-off's effective SDC gives 1.958 ns
+(a mean of 408.1 ps), where the final stage's report gives 1.819 ns (269.3 ps).
+The final stage read the constraints on the ECO's database before the SPEF,
+so ``mean_clock_arrival`` and ``at_mean_arrival`` measured the tree without
+wires: the mean came out 139 ps early and the port budgets' reference register
+(``u_core.hist_state[181]``) read 448.0 ps once the wires were loaded. The ECO
+stage already reads the constraints after its extraction. 87d48cf does the
+same in ``flow/final.tcl``; the partition's final report then reads +5.5 ps
+setup and +6.3 ps hold, the ECO's last figures. The final database itself is
+written before the constraints are read, and the abstract's stamp found it
+unchanged.
+
+``make signoff RECORD=1`` of a clean clone of 87d48cf ran from 22:55 on
+2026-12-24 on the same build folder (10 threads for the partition and for
+the top's ECO, 4 for the top's earlier stages, sign-off at ``-j 7``). Every
+stage up to the partition's ECO and the top's detailed routing was up to date
+by its stamp; sign-off's equivalence item passed again on the partition's
+tree stage. The partition's final stage and GDS ran again, then its sign-off
+beside the top's ECO:
+
+::
+
+    SIGNOFF PASS tag_partition: 27 passed; not applicable: lock, frozen,
+    antenna, rebuilt, levels, faults, record
+
+=========================  ==============================================
+Item                       Figure (partition, run of 87d48cf)
+=========================  ==============================================
+setup, SS                  +5.5 ps in func and bist (+9.006 ns in shift)
+hold                       +6.3 ps at FF in every mode, shift included
+                           (+26.9 ps at SS)
+port register skew         0.0385 ns at SS (``req_id_q[6]``, mean
+                           0.4081 ns), 0 of 449 over 0.05 ns; 0.0314 ns at
+                           TT, 0.0275 ns at FF
+clock pin slew, TT         42.4 ps
+equivalence                12,097 of 12,097 registers' next states, 257
+                           outputs and 570 macro inputs equal to the
+                           synthesized netlist
+gatesim                    24 of 24 runs, synthesized and final netlists
+power, IR                  43.19 mW on the workload; 0.335% (VDD) and
+                           0.332% (VSS) against 0.5%
+placed cells               52,820, 57.5% of the core
+synthesized cells          46,580, 12,097 registers
+routed wire                523,577 um, 0 router violations, 0 DRC
+                           markers beyond the stock rules
+bench, coverage, mutants   pass: 100% of lines, 99.7% of branches, 30 of 30
+                           and 20 of 20 mutants
+=========================  ==============================================
+
+The top's ECO (from 22:59, 10 threads) read -19.8 ps setup and +6.5 ps hold
+on the routed top before its first round, +5.5 ps and +7.2 ps after it, and
+made no port register move, since the ECO's moves were the partition's alone.
+Its final stage read +5.6 ps setup and +7.2 ps hold. The top's sign-off
+(from 00:40):
+
+::
+
+    SIGNOFF FAIL hbm_tag_ctrl (not signed off): 27 passed; failed: clocks;
+    not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+=========================  ==============================================
+Item                       Figure (top, run of 87d48cf)
+=========================  ==============================================
+setup, SS                  +5.6 ps in func and bist (+3.697 ns in shift)
+hold                       +7.2 ps at FF in every mode (+33.0 ps at SS)
+port register skew         FAIL: 0.0785 ns at SS against 0.05 (4 of 232
+                           over), 0.0621 ns at TT and 0.0530 ns at FF (3
+                           over): ``push_data[19]``, ``[20]`` and ``[23]``
+                           of fab1's first request queue at +78.5 ps
+                           (``fab1_req_addr[3]``, ``[4]``, ``[7]``) and
+                           the scan chain end ``u_error_log.bank_wdata_q[45]``
+                           (``scan_out[16]``) at +56.7 ps, from a mean of
+                           0.6873 ns
+clock pin slew, TT         33.1 ps
+power, IR                  197.7 mW on the workload with its partitions;
+                           1.427% (VDD) and 1.344% (VSS) against 1.9%
+placed cells               31,568 of the top's own, 73.4% of the core
+routed wire                321,820 um, 0 router violations, 0 DRC markers
+                           beyond the stock rules
+equivalence, gatesim,      pass (24 of 24 runs)
+rtl
+coverage, mutants          99.7% of lines, 99.5% of branches; 29 of 30 and
+                           20 of 20 mutants (the statistics counter's bit 21
+                           survives, as in the release run)
+=========================  ==============================================
+
+The four registers read the same on the routed top before its ECO (+78.5 and
++56.7 ps), so routing, not the ECO, put them there. The top's port registers
+also count the partitions' clock pins (about 350 ps before clk's mean, their
+insertion delay lying inside them) and the ``tck`` and ``hclk`` registers
+(about 570 ps before it), which is why the partition's move step could not
+simply run at the top. 51e7cab runs it at the top with the top's own
+registers on ``clk`` alone (235 of the 466 that ``port_registers`` finds).
+Planned on this run's final top database, it finds no leaf within 10 ps of
+the mean, and leaves at +10.4 to +17.5 ps, 4 to 7 um away, for all four in
+the second plan's 20 ps window.
+
+``make handoff`` then wrote the hand-off views of both levels (GDS, LEF,
+Liberty by corner, netlist, SPEF and SDC); they were not read back
+(``make handoff-readback`` is not part of ``make signoff``). ``make
+own-checks`` on the final databases, three at a time, all PASS:
+
+* ``scripts/flat_timing.py``: both levels' netlists linked flat, every mode
+  at both corners, 0 unannotated drivers, every register clocked::
+
+      mode   corner  setup WNS  setup TNS   hold WNS   hold TNS unannotated   time
+      bist   fast        245.9        0.0        6.3        0.0           0   487s
+      bist   slow          4.6        0.0       26.9        0.0           0   498s
+      func   fast        245.9        0.0        6.3        0.0           0   446s
+      func   slow          4.6        0.0       26.9        0.0           0   459s
+      shift  fast       3839.2        0.0        6.3        0.0           0   492s
+      shift  slow       3696.6        0.0       26.9        0.0           0   461s
+      flat_timing: PASS, 6 sessions, every slack at least 0 ps
+
+  Each partition's registers are clocked 23.0 to 36.1 ps after the top's at
+  the slow corner (22.1 to 40.0 ps at the fast one);
+* ``scripts/ir_check.py`` at 1.25 times the workload's power (partition
+  53.99 mW, top 247.07 mW, the SRAMs at their set power)::
+
+      rail  partition        top  top at pins        sum   (% of 0.7 V, 1.25 x power)
+      VDD      0.420%     1.760%       1.756%     2.176%
+      VSS      0.410%     1.600%       1.598%     2.008%
+
+  against 0.625%, 2.375% and 3%;
+* ``scripts/four_state_reset.py``: 31 control outputs known in 43,242 samples
+  over 1,500 ``clk``, 600 ``hclk`` and 75 ``tck`` cycles after reset;
+* ``scripts/bist_netlist.py``: clean, single, limit and every-macro runs as
+  expected;
+* ``scripts/scan_shift.py``: a 64-bit signature through every chain of both
+  levels (partition chains of 3,024, 3,024, 3,024 and 3,025 flops; top chains
+  16 to 19 of 2,855, 2,855, 117 and 72);
+* the floorplan and scan checks on the final databases: partition 57.5% of
+  its core, SLVT 5.5% of cells and 4.7% at the top, M6 left to the top 35.6%
+  of the tracks (36.7% free of partition wires after routing), channels of
+  11.664 um, every scan flop on a chain (12,097 in the partition, 5,899 in
+  the top).
+
+``make signoff`` ended with status 2, from the top's sign-off alone. The
+figures of both levels are in ``runs/signoff.csv`` (``--record``). The
+pictures ``doc/images/tag_partition_final.png`` and
+``doc/images/hbm_tag_ctrl_final.png`` / ``hbm_tag_ctrl_small.png`` were drawn
+from this run's final DEF and GDS by ``scripts/layout_picture.py``, as in the
+release run.

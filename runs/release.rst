@@ -350,6 +350,9 @@ netlists as one of its own checks (below).
 Pictures
 --------
 
+The files below were replaced by the run of 87d48cf's (``fault-fix-run.rst``),
+drawn the same way.
+
 * ``doc/images/hbm_tag_ctrl_final.png`` (1800 x 600) and the README's
   ``doc/images/hbm_tag_ctrl_small.png`` (900 x 300): the top's final GDS, the
   partitions' routed layout included, drawn by ``scripts/layout_picture.py``

@@ -282,6 +282,36 @@ views, so slack near the macros is an estimate.
      - 0 (global route)
      - 0 after routing
      - the top's stages to routing, reused by the run of 6eb3a5f
+   * - chain-end trade and wider leaf window at the ECO (``fault-fix-run.rst``)
+     - 6eb3a5f
+     - ``tag_partition``
+     - final (session ended in sign-off)
+     - +5.5 after the ECO (its final stage read -19.7, from constraints read before the SPEF)
+     - 0
+     - +6.3 ps
+     - 0 (global route)
+     - 0 after routing
+     - ``rd_op_q[34]`` traded with ``q_set[6]``, 8 port registers moved; every port register within 40 ps after round 1
+   * - final stage reads the constraints after the SPEF (``fault-fix-run.rst``)
+     - 87d48cf
+     - ``tag_partition``
+     - sign-off: **SIGNOFF PASS**
+     - +5.5
+     - 0
+     - +6.3 ps in every mode
+     - 0 (global route)
+     - 0 router violations, 0 DRC markers
+     - 46,580 synthesized, 52,820 placed; port register skew 0.0385 ns
+   * - final stage reads the constraints after the SPEF, top (``fault-fix-run.rst``)
+     - 87d48cf
+     - ``hbm_tag_ctrl``
+     - sign-off: SIGNOFF FAIL (clocks)
+     - +5.6
+     - 0
+     - +7.2 ps in every mode
+     - 0 (global route)
+     - 0 router violations, 0 DRC markers
+     - 26,922 synthesized, 31,568 placed; port register skew 0.0785 ns (4 of 232 over); own checks all pass
 
 The clean-checkout CI run of 01c795b, after the deadlock fix in 8e576d1, placed
 the partition at -3.0 ps worst slack (within the 50 ps goal); the top was not
@@ -322,7 +352,9 @@ Records:
   release 1.0, one ``make signoff`` of commit cf7803a from a clean checkout, the
   partition's sign-off and the stage at which its netlist stopped matching the
   synthesized one; then the second run: the flow's fixes for the chain-end
-  walk and the port register skew, and ``make signoff`` of 47c8163, 1eb972b and
-  6eb3a5f on one build folder.
+  walk and the port register skew, ``make signoff`` of 47c8163, 1eb972b,
+  6eb3a5f and 87d48cf on one build folder, both levels' sign-off and the own
+  checks of the last, and a trial of the top's port register moves at its
+  ECO (51e7cab).
 * ``signoff.csv``: sign-off's figures of the recorded runs (written by
   ``signoff run --record``).

@@ -12,13 +12,13 @@ macros.
 
 ![The routed block, M7 to M9 straps left out](doc/images/hbm_tag_ctrl_small.png)
 
-The picture is the release run's final GDS of the whole block, 642 by 205 um,
-with the top's M8 and M9 supply straps left out: the four partitions along
+The picture is the final GDS of the whole block from the run of 87d48cf,
+642 by 205 um, with the top's M8 and M9 supply straps left out: the four partitions along
 the north edge, each with its two tag banks and two tables, and the top's own
 logic and the two log SRAMs in the south strip. Larger pictures of each level
 and the static drop maps are in `doc/images/`.
 
-## Status: release 1.0 signed off; the fixes after it are not
+## Status: release 1.0 signed off; after the fixes, the partition is signed off and the top is not
 
 Release 1.0 (commit 814b5ba) was signed off at both levels. The release run
 (`runs/release.rst`) was one `make signoff RECORD=1` on a clean clone of it,
@@ -35,50 +35,48 @@ both SDCs hold the clock gates' test enables at 0, so the registers behind the
 gates are timed. Each fix has a bench test that fails on the release RTL and
 passes now.
 
-**The design at this commit is not signed off.** One `make signoff` of
-commit cf7803a from a clean checkout (2026-12-24, from 09:07) gave
-**SIGNOFF FAIL** for the partition: timing holds (+5.4 ps setup, +6.0 ps hold
-in every mode, shift included), but the clock tree stage changed the logic of
-the 40 DDR5 writeback output registers, so equivalence, the gate-level runs,
-power and IR fail, and 13 port registers are up to 0.0615 ns from the mean
-clock arrival against 0.05 ns. The top's sign-off and the project's own checks
-did not run.
+Both levels were laid out again on the fixed RTL by one `make signoff
+RECORD=1` of commit 87d48cf (`runs/fault-fix-run.rst`, "The run of
+87d48cf"; 2026-12-24 22:55 to 2026-12-25 02:34 UTC, on a build folder whose
+earlier stages were up to date by their stamps):
 
-The flow has been fixed since (`runs/fault-fix-run.rst`, "The second run"):
-the scan re-stitch leaves buffers shared with functional logic alone, and
-`make signoff` stops if sign-off's equivalence item fails on the partition's
-tree stage; the tree stage reads its port register moves again and puts back
-those that made a register worse; the ECO trades a late scan chain end with a
-nearby flop and gives port registers with no leaf a wider window. A run of
-6eb3a5f on those fixes passes equivalence at the tree stage. Its ECO brought
-every port register within 40 ps of the mean clock arrival and ended at
-+5.5 ps setup. Its final stage, though, reads -19.7 ps on one feedthrough path
-(`rst_n` to `pch0_cpl_credit`), and the cause is not yet found. The run has
-built the partition's GDS and the top up to detailed routing. Neither sign-off
-has judged it yet. The rows are in `signoff/pending`. The table
-below gives the release run's figures, of the RTL before the fixes, unless a
-row names the fault-fix run.
+- `tag_partition`: **SIGNOFF PASS** (27 items), +5.5 ps setup and +6.3 ps
+  hold in every mode, shift included, port register skew 0.0385 ns.
+- `hbm_tag_ctrl`: **SIGNOFF FAIL** on the clocks item alone: port register
+  skew 0.0785 ns against 0.05 ns, from three of fab1's request queue
+  registers at +78.5 ps and one scan chain end at +56.7 ps, which routing put
+  there and the top's ECO did not move. Every other item passed: +5.6 ps setup
+  and +7.2 ps hold in every mode.
+- The project's own checks all passed on the new netlists: flat timing
+  (+4.6 ps setup, +6.3 ps hold), IR at 1.25 times the power, four-state
+  reset, memory BIST and scan shift.
 
-What stays open is in `signoff/pending`: the fault-fix run's misses above,
-and the hand-off readback of the release run, which fails because the 18 SRAM
-instances' cells are empty in the GDS of both levels (the kit ships no layout
-for the SRAM macros); every LEF, Liberty view, SPEF and SDC reads back.
+**The design at this commit is not signed off**, since the top is not.
+Commit 51e7cab lets the top's ECO move its own `clk` port registers onto
+leaves near the mean, as the partition's ECO does. A trial of that ECO on the
+run's routed top brought every such register within 40 ps of the mean after
+its first round; no `make signoff` run has judged it yet. The rows are in
+`signoff/pending`, with the hand-off readback of the release run, which fails
+because the 18 SRAM instances' cells are empty in the GDS of both levels (the
+kit ships no layout for the SRAM macros); every LEF, Liberty view, SPEF and
+SDC reads back.
 
 Known weaknesses, none of which fails a check:
 
 - The release run's shift-mode sign-off did not time the 36,504 registers
   behind the clock gates (its SDC held their test enables at 1, through which
   OpenSTA passes no clock); flat timing did, with +2.5 ps of hold. The SDCs of
-  this commit time them.
-
+  this commit time them, and the run of 87d48cf signed them off in the
+  partition (+6.3 ps of hold in shift mode).
 - Port register skew rests on heuristics that each stage applies on its own
   parasitics: the tree stage moves clock pins on placement estimates, and
-  routing moved one chain end from -3 to +74 ps. The ECO's chain-end trade
-  and wider leaf window (6eb3a5f) were tried on one routed database without
-  routing, not yet through a whole ECO.
-- Timing margins are thin: +5.6 ps setup and +5.2 ps hold in the partition,
-  +5.4 ps and +5.9 ps at the top, +2.5 ps of hold in flat timing; the top's
-  worst output slew is 0.3183 ns against 0.32 ns.
+  routing moves arrivals by tens of picoseconds (one chain end from -3 to
+  +74 ps in the partition, four top registers to +57 and +79 ps). The ECO
+  moves the late ones back onto leaves near the mean; at the top this rests
+  on one trial ECO so far (51e7cab).
+- Timing margins are thin: +5.5 ps setup and +6.3 ps hold in the partition,
+  +5.6 ps and +7.2 ps at the top, +4.6 ps setup and +6.3 ps hold in flat
+  timing (run of 87d48cf); the top's worst slew is 0.3081 ns against 0.32 ns.
 - At the top, bit 21 of a statistics counter stuck at 0 survives the mutant
   runs: no bench run counts to 2^21 (29 of 30 caught, above the bar of 26).
 - The top's clock balance at global routing runs a second full global route in
@@ -86,8 +84,8 @@ Known weaknesses, none of which fails a check:
   rounds (EST-0026); the partition's balance edits inside incremental routes
   instead.
 - The top's Liberty views give `clk` clock tree path arcs of about 0.3 ns that
-  match the partition pins rather than the top's registers (mean 0.693 ns at
-  SS); the integration notes give the figure to balance against.
+  match the partition pins rather than the top's registers (mean 0.687 ns at
+  SS in the run of 87d48cf); the integration notes give the figure to balance against.
 - A BIST fail limit stops the run, but operations already in flight still
   report, so the count can pass the limit (a limit of 5 ended at 10 with a
   fault at every address from 0x80).
@@ -106,40 +104,44 @@ specification); a full run from an empty build folder (`runs/signoff-run.rst`)
 and the closure work on its misses (`runs/closure-run.rst`) followed; the port
 registers were then balanced on global-route parasitics and both levels built
 by one `make signoff` (`runs/make-signoff.rst`), and the release run repeated
-it from a clean checkout.
+it from a clean checkout. After the release, the fault fixes were laid out by
+the runs of `runs/fault-fix-run.rst`, which also found and fixed a scan
+re-stitch that changed 40 registers' function and the port register skew
+misses of each level.
 
 ## Targets and results
 
-Every figure comes from the release run of commit 814b5ba (`runs/release.rst`),
-with sign-off's figures in `runs/signoff.csv`, unless a row names another run.
-Timing is sign-off's, on the routed and extracted layout, at SS 0.63 V 100 C
-for setup and FF for hold; SRAM arcs come from typical-only views and are
-estimates, and so are the SRAM shares of power and drop.
+Every figure comes from the run of commit 87d48cf (`runs/fault-fix-run.rst`,
+"The run of 87d48cf"), with sign-off's figures in `runs/signoff.csv`, unless a
+row names the release run of commit 814b5ba (`runs/release.rst`). Timing is
+sign-off's, on the routed and extracted layout, at SS 0.63 V 100 C for setup
+and FF for hold; SRAM arcs come from typical-only views and are estimates,
+and so are the SRAM shares of power and drop.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.0 ns at SS, 0.63 V, 100 C | partition +5.6 ps in func and bist; top +5.4 ps in every mode; fault-fix run: partition +5.4 ps | `signoff run` (slack) |
-| Hold | 10 ps uncertainty at FF | partition +5.2 ps; top +5.9 ps, in every mode (shift mode without the registers behind clock gates); fault-fix run: partition +6.0 ps in every mode, every register timed | `signoff run` (slack) |
-| Port register skew | 5% of the period from the mean clock arrival | partition 0.0359 ns at SS (0 of 448 port registers over 0.05 ns); top 0.0356 ns on `clk` (0 of 232 over); fault-fix run: partition **0.0615 ns, 13 of 449 over (miss)** | `signoff run` (clocks) |
-| Clock pin slew | 60 ps at TT | partition 42.4 ps, top 35.5 ps | `signoff run` (clocks) |
+| Core clock | 1.0 ns at SS, 0.63 V, 100 C | partition +5.5 ps in func and bist; top +5.6 ps | `signoff run` (slack) |
+| Hold | 10 ps uncertainty at FF | partition +6.3 ps, top +7.2 ps, in every mode, shift included, every register timed | `signoff run` (slack) |
+| Port register skew | 5% of the period from the mean clock arrival | partition 0.0385 ns at SS (0 of 449 port registers over 0.05 ns); top **0.0785 ns on `clk`, 4 of 232 over (miss)** | `signoff run` (clocks) |
+| Clock pin slew | 60 ps at TT | partition 42.4 ps, top 33.1 ps | `signoff run` (clocks) |
 | Unloaded latency | at most 11 cycles | exactly 10, asserted for every op, port, partition and bank | bench `test=pipeline` |
 | Miss throughput | at least 1.99 requests a cycle | 2.0 | bench `test=workload` |
-| Hit throughput | at least 0.99 lookups a cycle | 1.0 (also at merge-buffer depths 16 and 32, earlier run) | bench `test=hit`, `scripts/throughput_depths.py` |
-| Partition size | about 24,000 cells (estimate), ceiling 48,000 | 46,402 synthesized with scan, 53,122 placed and routed; fault-fix run 46,580 and 52,802 | `signoff run` (size, placement) |
-| Top's own size | about 14,000 cells (estimate), ceiling 28,000 | 26,922 synthesized, 31,917 placed and routed, besides the four partitions | `signoff run` (size, placement) |
-| Partition outline | near square, 52% utilization; goal 22,213 um2 | 146.88 um core (149.04 um die, 22,213 um2), 57.4% routed | `signoff run` (placement, goals) |
+| Hit throughput | at least 0.99 lookups a cycle | 1.0 (also at merge-buffer depths 16 and 32, release run) | bench `test=hit`, `scripts/throughput_depths.py` |
+| Partition size | about 24,000 cells (estimate), ceiling 48,000 | 46,580 synthesized with scan, 52,820 placed and routed | `signoff run` (size, placement) |
+| Top's own size | about 14,000 cells (estimate), ceiling 28,000 | 26,922 synthesized, 31,568 placed and routed, besides the four partitions | `signoff run` (size, placement) |
+| Partition outline | near square, 52% utilization; goal 22,213 um2 | 146.88 um core (149.04 um die, 22,213 um2), 57.5% routed | `signoff run` (placement, goals) |
 | Top outline | about 3:1, channels at most 12 um; goal 131,427 um2 | 642.168 x 204.660 um (131,426 um2, 3.1:1), channels 11.664 um | `scripts/check_floorplan.py`, `signoff run` (goals) |
-| M6 left to the top | one third of the tracks | 35.6% of the tracks in 27 stripes; 35.9% free of partition wires after routing | `scripts/check_floorplan.py --routed` |
-| SLVT share | at most 35% of cells | 5.2% (partition), 4.7% (top) | `scripts/check_floorplan.py --routed` |
-| Static IR | 3% per rail at 1.25 times the all-miss power | at the workload's power, partition 0.332% on each rail against its 0.5% share, top 1.42% / 1.34% against its 1.9%; the project's own check at 1.25 times the power gives 0.410% in the partition (share 0.625%), 1.752% / 1.593% from the bumps to its pins (2.375%) and 2.162% / 2.003% in all (3%) | `signoff run` (ir), `scripts/ir_check.py` |
-| Power | (no limit) | partition 43.05 mW, top 197.1 mW with its partitions, on the workload (estimates: the SRAMs' power is the specification's figure) | `signoff run` (power) |
-| Memory BIST | March C- on all 18 macros | every macro gets 10N operations in March C- order at every address (2,560 for the ten 256-entry macros, 1,280 for the eight 128-entry ones), clean run passes in 3,020 cycles; stuck cells found with their macro and first address; limits of 2 and 18 stop at exactly 2 and 18 fails | `scripts/bist_netlist.py` on the final netlists |
+| M6 left to the top | one third of the tracks | 35.6% of the tracks in 27 stripes; 36.7% free of partition wires after routing | `scripts/check_floorplan.py --routed` |
+| SLVT share | at most 35% of cells | 5.5% (partition), 4.7% (top) | `scripts/check_floorplan.py --routed` |
+| Static IR | 3% per rail at 1.25 times the all-miss power | at the workload's power, partition 0.335% / 0.332% against its 0.5% share, top 1.43% / 1.34% against its 1.9%; the project's own check at 1.25 times the power gives 0.420% / 0.410% in the partition (share 0.625%), 1.756% / 1.598% from the bumps to its pins (2.375%) and 2.176% / 2.008% in all (3%) | `signoff run` (ir), `scripts/ir_check.py` |
+| Power | (no limit) | partition 43.19 mW, top 197.7 mW with its partitions, on the workload (estimates: the SRAMs' power is the specification's figure) | `signoff run` (power) |
+| Memory BIST | March C- on all 18 macros | every macro gets 10N operations in March C- order at every address (2,560 for the ten 256-entry macros, 1,280 for the eight 128-entry ones); clean, single-fault, limit and every-macro runs as expected on the final netlists (counts from the release run's trace) | `scripts/bist_netlist.py` on the final netlists |
 | Mutants | 85% of 30, 70% of 20 in control | partition 30/30 and 20/20; top 29/30 and 20/20 | `signoff run` (mutants) |
 | Coverage | 90% of lines and branches | partition 100% of lines, 99.7% of branches; top 99.7% of lines, 99.5% of branches (reasoned exclusions listed by sign-off) | `signoff run` (coverage) |
-| Flat timing | boundary paths met flat, every mode | every mode at both corners, every register clocked: +5.4 ps setup (SS), +2.5 ps hold (FF) | `scripts/flat_timing.py` |
+| Flat timing | boundary paths met flat, every mode | every mode at both corners, every register clocked: +4.6 ps setup (SS), +6.3 ps hold (FF) | `scripts/flat_timing.py` |
 
-The whole block comes to 244,405 placed cells (four partitions of 53,122 and
-the top's own 31,917, as sign-off's placement check counts them), against the
+The whole block comes to 242,848 placed cells (four partitions of 52,820 and
+the top's own 31,568, as sign-off's placement check counts them), against the
 110,000 of the requirements. The specification's Sizes section gives the
 counts at each merge-buffer depth and what the estimate left out.
 
