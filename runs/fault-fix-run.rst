@@ -483,3 +483,65 @@ pictures ``doc/images/tag_partition_final.png`` and
 ``doc/images/hbm_tag_ctrl_final.png`` / ``hbm_tag_ctrl_small.png`` were drawn
 from this run's final DEF and GDS by ``scripts/layout_picture.py``, as in the
 release run.
+
+The top's ECO with its own port register moves
+----------------------------------------------
+
+The top's ECO stage of 51e7cab was then run on a copy of this run's routed
+top (``7_route.odb``), with the partition's final views of this run: the
+make recipe's rounds, each a session of ``flow/eco.tcl`` at 10 threads as
+``make signoff`` runs it, then ``flow/final.tcl``, the GDS merge and the top's
+whole sign-off, in a folder of its own. It is not a ``make signoff`` run: that
+would build the partition's ECO again too, since its stamp covers
+``flow/eco.tcl``, whose partition branch 51e7cab leaves as it was.
+
+* round 1 (from 01:24): no leaf within 10 ps of the mean, then the four
+  registers moved in the 20 ps plan (``push_data[19]`` to
+  ``clknet_leaf_283_clk_regs`` at +10.4 ps, ``[20]`` and ``[23]`` to
+  ``clknet_leaf_281_clk_regs`` at +10.9 ps, ``bank_wdata_q[45]`` to
+  ``clknet_leaf_35_clk_regs`` at +17.5 ps, 4 to 7 um away); -19.8 ps setup
+  and +6.5 ps hold before it, +5.5 ps and +7.2 ps after it;
+* before round 2, on the newly extracted parasitics: 0 of the top's own
+  ``clk`` port registers more than 40 ps from the mean (687.2 ps);
+* after round 3 and in the final stage: +5.6 ps setup and +7.2 ps hold, as in
+  the run of 87d48cf.
+
+On the final database, read as sign-off reads it, the top's own ``clk`` port
+registers lie from -18.0 ps (``reset_root_q``) to +39.8 ps
+(``part_cfg_op_flip[5]``, the end of scan chain 17) from the mean; the four
+moved ones read +11.6 to +17.7 ps.
+
+The top's sign-off on this database, from 03:55 (``-j 9``), with the GDS
+merged from its final DEF and the partition's GDS of the run of 87d48cf:
+every item it had judged by 04:26 passed, **clocks** among them (33 of 33
+items), as did slack (69 of 69), electrical, equivalence, gatesim (24 of
+24), rtl, power, ir, lvs, routing, coverage and mutants. The DRC item was
+still running when this record was written, so no verdict of this sign-off
+is on record here.
+
+The project's own checks on the trial's top netlist (the partition's from
+the run of 87d48cf), run by hand in the same folder: ``check_floorplan.py``
+and ``check_scan.py`` pass on the top's final database, and
+``four_state_reset.py``, ``bist_netlist.py`` and ``scan_shift.py`` pass as in
+the run of 87d48cf. ``flat_timing.py`` and ``ir_check.py`` read sign-off's
+netlists, SPEF and power: started before sign-off had written them, both
+failed as they should (``no netlist or view
+build/signoff/hbm_tag_ctrl/layout/final.v``; ``no power for the partition``),
+and once sign-off had, both passed::
+
+      mode   corner  setup WNS  setup TNS   hold WNS   hold TNS unannotated   time
+      bist   fast        246.1        0.0        6.3        0.0           0   393s
+      bist   slow          4.6        0.0       26.9        0.0           0   404s
+      func   fast        246.1        0.0        6.3        0.0           0   427s
+      func   slow          4.6        0.0       26.9        0.0           0   436s
+      shift  fast       3839.2        0.0        6.3        0.0           0   403s
+      shift  slow       3696.6        0.0       26.9        0.0           0   449s
+      flat_timing: PASS, 6 sessions, every slack at least 0 ps
+
+      rail  partition        top  top at pins        sum   (% of 0.7 V, 1.25 x power)
+      VDD      0.420%     1.760%       1.756%     2.176%
+      VSS      0.410%     1.600%       1.598%     2.008%
+
+What is left: one ``make signoff RECORD=1`` of the newest commit, which
+rebuilds both ECOs and judges both levels in one run, and the hand-off views
+read back.

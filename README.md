@@ -51,15 +51,19 @@ earlier stages were up to date by their stamps):
   (+4.6 ps setup, +6.3 ps hold), IR at 1.25 times the power, four-state
   reset, memory BIST and scan shift.
 
-**The design at this commit is not signed off**, since the top is not.
-Commit 51e7cab lets the top's ECO move its own `clk` port registers onto
-leaves near the mean, as the partition's ECO does. A trial of that ECO on the
-run's routed top brought every such register within 40 ps of the mean after
-its first round; no `make signoff` run has judged it yet. The rows are in
-`signoff/pending`, with the hand-off readback of the release run, which fails
-because the 18 SRAM instances' cells are empty in the GDS of both levels (the
-kit ships no layout for the SRAM macros); every LEF, Liberty view, SPEF and
-SDC reads back.
+**The design at this commit is not signed off**, since no single run has
+signed off both levels. Commit 51e7cab lets the top's ECO move its own `clk`
+port registers onto leaves near the mean, as the partition's ECO does. That
+ECO stage, run by hand on a copy of the run's routed top, moved the four
+registers to +11.6 to +17.7 ps; on its database the top's sign-off passed
+every item it had judged when this was written, clocks included (the DRC
+item was still running), and the project's own checks passed on its
+netlist, flat timing with +4.6 ps setup and +6.3 ps hold. A `make signoff`
+of this commit, which rebuilds both levels' ECOs, has not run. The rows are
+in `signoff/pending`, with the hand-off readback of the release run, which
+fails because the 18 SRAM instances' cells are empty in the GDS of both
+levels (the kit ships no layout for the SRAM macros); every LEF, Liberty
+view, SPEF and SDC reads back.
 
 Known weaknesses, none of which fails a check:
 
