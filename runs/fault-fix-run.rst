@@ -511,13 +511,18 @@ registers lie from -18.0 ps (``reset_root_q``) to +39.8 ps
 (``part_cfg_op_flip[5]``, the end of scan chain 17) from the mean; the four
 moved ones read +11.6 to +17.7 ps.
 
-The top's sign-off on this database, from 03:55 (``-j 9``), with the GDS
-merged from its final DEF and the partition's GDS of the run of 87d48cf:
-every item it had judged by 04:26 passed, **clocks** among them (33 of 33
-items), as did slack (69 of 69), electrical, equivalence, gatesim (24 of
-24), rtl, power, ir, lvs, routing, coverage and mutants. The DRC item was
-still running when this record was written, so no verdict of this sign-off
-is on record here.
+The top's sign-off on this database, from 03:55 to 05:02 (``-j 9``), with
+the GDS merged from its final DEF and the partition's GDS of the run of
+87d48cf: **clocks** passed (33 of 33 items), as did slack (69 of 69), electrical,
+equivalence, gatesim (24 of 24), rtl, lvs, routing, coverage, mutants and
+DRC (273 windows); its verdict was SIGNOFF FAIL on two items that the
+trial's folder, not the layout, failed. The folder had no sign-off of the
+partition when the run started (it was linked in at 04:00): so ``levels``
+failed (``tag_partition: no run of its own has judged this GDS``), and the
+power item passed on the top's own 24.9 mW without its partitions (197.7 mW
+in the run of 87d48cf), which leaves its power and IR figures unjudged.
+``record`` failed against the older ``runs/signoff.csv`` of the folder's
+checkout (cell area, power, wire length).
 
 The project's own checks on the trial's top netlist (the partition's from
 the run of 87d48cf), run by hand in the same folder: ``check_floorplan.py``

@@ -56,9 +56,11 @@ signed off both levels. Commit 51e7cab lets the top's ECO move its own `clk`
 port registers onto leaves near the mean, as the partition's ECO does. That
 ECO stage, run by hand on a copy of the run's routed top, moved the four
 registers to +11.6 to +17.7 ps; on its database the top's sign-off passed
-every item it had judged when this was written, clocks included (the DRC
-item was still running), and the project's own checks passed on its
-netlist, flat timing with +4.6 ps setup and +6.3 ps hold. A `make signoff`
+clocks, slack, DRC and the other layout items, and failed only where its
+folder lacked the partition's sign-off (levels, and power and IR counted
+without the partitions), and the project's own checks passed on its netlist,
+flat timing with +4.6 ps setup and +6.3 ps hold, IR at 1.25 times the power
+with the partitions. A `make signoff`
 of this commit, which rebuilds both levels' ECOs, has not run. The rows are
 in `signoff/pending`, with the hand-off readback of the release run, which
 fails because the 18 SRAM instances' cells are empty in the GDS of both
