@@ -550,3 +550,138 @@ and once sign-off had, both passed::
 What is left: one ``make signoff RECORD=1`` of the newest commit, which
 rebuilds both ECOs and judges both levels in one run, and the hand-off views
 read back.
+
+The run of 7070e8b
+------------------
+
+``make signoff RECORD=1`` of a clean clone of 7070e8b (the flow of 51e7cab;
+the commits after it change only the records, pictures, README and
+``signoff/pending``) ran from 05:27 to 10:05 UTC on
+2026-12-25, on the build folder of the runs above, with the same thread counts
+(10 for the partition and for the top's ECO, 4 for the top's earlier stages,
+sign-off at ``-j 7``). Every stage up to the partition's ECO and the top's
+detailed routing was up to date by its stamp; sign-off's equivalence item
+passed again on the partition's tree stage (``PASS equiv 6 of 6 items
+passed``). The make target ended with status 0.
+
+The partition's ECO ran again from its first round, since its stamp covers
+``flow/eco.tcl``, and repeated the run of 87d48cf: -32.6 ps setup and -4.4 ps
+hold before round 1, +1.8 ps and +6.3 ps before round 2, +2.4 ps before round
+3, +5.5 ps and +6.3 ps after it, 0 router violations. Its final database came
+out byte for byte as before (the abstract's stamp found it unchanged), and so
+did its picture. The partition's sign-off, beside the top's ECO:
+
+::
+
+    SIGNOFF PASS tag_partition: 27 passed; not applicable: lock, frozen,
+    antenna, rebuilt, levels, faults, record
+
+with every figure of the run of 87d48cf's table (``runs/signoff.csv`` is
+unchanged for the partition).
+
+The top's ECO (from 07:05) repeated the trial of the section above: the four
+registers moved in round 1 to ``clknet_leaf_283_clk_regs`` (+10.4 ps) and
+``clknet_leaf_281_clk_regs`` (+10.9 ps) and ``clknet_leaf_35_clk_regs``
+(+17.5 ps); -19.8 ps setup and +6.5 ps hold before it, +5.5 ps and +7.2 ps
+after it; no port register more than 40 ps from the mean (687.2 ps) before
+rounds 2 and 3; +5.6 ps and +7.2 ps after round 3. The top's final database
+and netlist are byte for byte the trial's (``8_final.odb`` md5 bd1c2c78,
+``8_final.v`` af66f5a0). The top's sign-off (08:36 to 09:44):
+
+::
+
+    SIGNOFF PASS hbm_tag_ctrl: 28 passed; not applicable: lock, frozen,
+    antenna, rebuilt, faults, record
+
+=========================  ==============================================
+Item                       Figure (top, run of 7070e8b)
+=========================  ==============================================
+setup, SS                  +5.6 ps in func and bist (+3.697 ns in shift)
+hold                       +7.2 ps at FF in every mode (+33.0 ps at SS)
+port register skew         0.0398 ns at SS on ``clk`` (0 of 232 over 0.05
+                           ns; ``part_cfg_op_flip[5]``, the end of scan
+                           chain 17, at +39.8 ps from a mean of 0.6872
+                           ns), 0.0289 ns at TT, 0.0221 ns at FF; ``hclk``
+                           0.0318 ns (at most 0.125), ``tck`` 0.0541 ns
+                           (at most 1)
+clock pin slew, TT         33.1 ps
+electrical                 0 pins over; worst slew 0.3081 ns against 0.32
+power, IR                  197.7 mW on the workload with its partitions
+                           (each at the 43.19 mW of its own run); 1.427%
+                           (VDD) and 1.344% (VSS) against 1.9%
+placed cells               31,568 of the top's own
+routed wire                321,814 um, 0 router violations; DRC on 273
+                           windows, 0 markers beyond the stock rules
+levels                     the partition's own sign-off says PASS
+equivalence, gatesim,      pass (24 of 24 gatesim runs)
+rtl, lvs
+coverage, mutants          pass; 29 of 30 and 20 of 20 mutants (the
+                           statistics counter's bit 21 survives)
+=========================  ==============================================
+
+``make handoff`` then wrote both levels' views, and ``make own-checks``, three
+at a time, all PASS on the final netlists (top ``8_final.v`` sha256
+6fe0e5150c14, partition 2d4b70709ef6):
+
+* ``scripts/flat_timing.py``, every mode at both corners, 0 unannotated
+  drivers, every register clocked::
+
+      mode   corner  setup WNS  setup TNS   hold WNS   hold TNS unannotated   time
+      bist   fast        246.1        0.0        6.3        0.0           0   350s
+      bist   slow          4.6        0.0       26.9        0.0           0   345s
+      func   fast        246.1        0.0        6.3        0.0           0   373s
+      func   slow          4.6        0.0       26.9        0.0           0   382s
+      shift  fast       3839.2        0.0        6.3        0.0           0   350s
+      shift  slow       3696.6        0.0       26.9        0.0           0   394s
+      flat_timing: PASS, 6 sessions, every slack at least 0 ps
+
+* ``scripts/ir_check.py`` at 1.25 times the workload's power (partition
+  53.99 mW, top 247.07 mW)::
+
+      rail  partition        top  top at pins        sum   (% of 0.7 V, 1.25 x power)
+      VDD      0.420%     1.760%       1.756%     2.176%
+      VSS      0.410%     1.600%       1.598%     2.008%
+
+  against 0.625%, 2.375% and 3%;
+* ``scripts/four_state_reset.py``: 31 control outputs known in 43,242
+  samples;
+* ``scripts/bist_netlist.py``: clean, single, limit and every-macro runs as
+  expected;
+* ``scripts/scan_shift.py``: a 64-bit signature through every chain of both
+  levels (partition chains of 3,024, 3,024, 3,024 and 3,025 flops; top chains
+  16 to 19 of 2,855, 2,855, 117 and 72);
+* the floorplan and scan checks on both final databases, with the figures of
+  the run of 87d48cf.
+
+``runs/signoff.csv`` holds this run's figures (``--record``; the top's power
+and wire length differ from the run of 87d48cf in the last digit). The
+pictures of the top and its drop maps were drawn again from this run; the
+partition's came out identical.
+
+Hand-off views read back
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-readback`` on this run's ``build/handoff`` (22 sessions, three
+side by side, 457 s) ended with FAIL on 5 problems:
+
+* the GDS of both levels holds the SRAM cells empty (4 instances of 2 cells in
+  the partition, 18 of 3 at the top), as in the release run;
+* new since the release run: the partition's SDC in shift mode gives
+  ``read_sdc`` 183 messages at each of the three corners, one per clock gate,
+  ``Warning 1521: propagated logic value 1 differs from constraint value of 0
+  on pin u_core.u_merge_buffer.g_entry[0].u_gate/SE`` and so on. That is the
+  shift mode's case analysis 0 on the gates' test enables, set on purpose
+  against ``test_mode``'s 1 so that the registers behind the gates are timed.
+  In a session of its own on the same views (slow corner, shift mode), all
+  12,101 of the partition's edge-triggered registers and macros were clocked
+  by ``clk``, so OpenSTA keeps the constraint's value. The top's SDC reads
+  without messages, since the top has no clock gates of its own and the
+  readback reads the partitions as their views.
+
+Every LEF, Liberty view and SPEF read back, and so did the other SDC sessions:
+the partition 149.04 um square with 454 pins, the top 642.168 x 204.660 um
+with 1,159; 52,813 of the partition's nets and 33,113 of the top's annotated.
+Both findings stay in ``signoff/pending`` (``handoff_readback``); an SDC that
+times the gated registers in shift mode without the warning would change the
+constraints, which every stage's stamp covers, so it would mean a new layout
+run.

@@ -350,8 +350,9 @@ netlists as one of its own checks (below).
 Pictures
 --------
 
-The files below were replaced by the run of 87d48cf's (``fault-fix-run.rst``),
-drawn the same way.
+The files below were replaced by later runs' (``fault-fix-run.rst``), drawn
+the same way: the partition's picture and drop maps by the run of 87d48cf's,
+the top's pictures and drop maps by the run of 7070e8b's.
 
 * ``doc/images/hbm_tag_ctrl_final.png`` (1800 x 600) and the README's
   ``doc/images/hbm_tag_ctrl_small.png`` (900 x 300): the top's final GDS, the

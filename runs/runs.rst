@@ -312,6 +312,26 @@ views, so slack near the macros is an estimate.
      - 0 (global route)
      - 0 router violations, 0 DRC markers
      - 26,922 synthesized, 31,568 placed; port register skew 0.0785 ns (4 of 232 over); own checks all pass
+   * - the top's own port registers moved at its ECO (``fault-fix-run.rst``)
+     - 7070e8b (flow of 51e7cab)
+     - ``tag_partition``
+     - sign-off: **SIGNOFF PASS**
+     - +5.5
+     - 0
+     - +6.3 ps in every mode
+     - 0 (global route)
+     - 0 router violations, 0 DRC markers
+     - final database byte for byte the run of 87d48cf's; port register skew 0.0385 ns
+   * - the top's own port registers moved at its ECO, top (``fault-fix-run.rst``)
+     - 7070e8b (flow of 51e7cab)
+     - ``hbm_tag_ctrl``
+     - sign-off: **SIGNOFF PASS**
+     - +5.6
+     - 0
+     - +7.2 ps in every mode
+     - 0 (global route)
+     - 0 router violations, 0 DRC markers
+     - 26,922 synthesized, 31,568 placed; port register skew 0.0398 ns (0 of 232 over); own checks all pass; hand-off readback fails (SRAM cells empty in the GDS, 183 shift-mode SDC warnings)
 
 The clean-checkout CI run of 01c795b, after the deadlock fix in 8e576d1, placed
 the partition at -3.0 ps worst slack (within the 50 ps goal); the top was not
@@ -354,7 +374,8 @@ Records:
   synthesized one; then the second run: the flow's fixes for the chain-end
   walk and the port register skew, ``make signoff`` of 47c8163, 1eb972b,
   6eb3a5f and 87d48cf on one build folder, both levels' sign-off and the own
-  checks of the last, and a trial of the top's port register moves at its
-  ECO (51e7cab).
+  checks of the last, a trial of the top's port register moves at its ECO
+  (51e7cab), and the run of 7070e8b that signed off both levels with them,
+  with its own checks and its hand-off views read back.
 * ``signoff.csv``: sign-off's figures of the recorded runs (written by
   ``signoff run --record``).

@@ -10,11 +10,11 @@ hbm_tag_ctrl,exceptions,10
 hbm_tag_ctrl,hold_slack_ns,0.007174
 hbm_tag_ctrl,max_delays_ns,33.5
 hbm_tag_ctrl,period_ns,1
-hbm_tag_ctrl,power_mw,197.653
+hbm_tag_ctrl,power_mw,197.652
 hbm_tag_ctrl,setup_slack_ns,0.005625
 hbm_tag_ctrl,synth_cells,26922
 hbm_tag_ctrl,timed_endpoints,40462
-hbm_tag_ctrl,wire_length_um,321820
+hbm_tag_ctrl,wire_length_um,321814
 tag_partition,bench_cycles,5035
 tag_partition,bench_hit_throughput,1
 tag_partition,bench_miss_throughput,2

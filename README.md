@@ -12,13 +12,13 @@ macros.
 
 ![The routed block, M7 to M9 straps left out](doc/images/hbm_tag_ctrl_small.png)
 
-The picture is the final GDS of the whole block from the run of 87d48cf,
+The picture is the final GDS of the whole block from the run of 7070e8b,
 642 by 205 um, with the top's M8 and M9 supply straps left out: the four partitions along
 the north edge, each with its two tag banks and two tables, and the top's own
 logic and the two log SRAMs in the south strip. Larger pictures of each level
 and the static drop maps are in `doc/images/`.
 
-## Status: release 1.0 signed off; after the fixes, the partition is signed off and the top is not
+## Status: release 1.0 signed off; after the fixes, both levels signed off again
 
 Release 1.0 (commit 814b5ba) was signed off at both levels. The release run
 (`runs/release.rst`) was one `make signoff RECORD=1` on a clean clone of it,
@@ -33,56 +33,56 @@ pseudo-channel; `INVAL_WAY` keeps a dirty way whose tag is uncorrectable, so
 its line is never returned unflagged from DDR5's older copy; and in shift mode
 both SDCs hold the clock gates' test enables at 0, so the registers behind the
 gates are timed. Each fix has a bench test that fails on the release RTL and
-passes now.
+passes now. The flow's ECO stage also moves late port registers onto clock
+leaves near the mean, at both levels.
 
-Both levels were laid out again on the fixed RTL by one `make signoff
-RECORD=1` of commit 87d48cf (`runs/fault-fix-run.rst`, "The run of
-87d48cf"; 2026-12-24 22:55 to 2026-12-25 02:34 UTC, on a build folder whose
-earlier stages were up to date by their stamps):
+Both levels were laid out on the fixed RTL and signed off by one `make
+signoff RECORD=1` of commit 7070e8b (`runs/fault-fix-run.rst`, "The run of
+7070e8b"; 2026-12-25 05:27 to 10:05 UTC, on a build folder whose stages up
+to the partition's ECO and the top's detailed routing were up to date by
+their stamps). The RTL, constraints and flow at this commit are those of
+7070e8b.
 
 - `tag_partition`: **SIGNOFF PASS** (27 items), +5.5 ps setup and +6.3 ps
   hold in every mode, shift included, port register skew 0.0385 ns.
-- `hbm_tag_ctrl`: **SIGNOFF FAIL** on the clocks item alone: port register
-  skew 0.0785 ns against 0.05 ns, from three of fab1's request queue
-  registers at +78.5 ps and one scan chain end at +56.7 ps, which routing put
-  there and the top's ECO did not move. Every other item passed: +5.6 ps setup
-  and +7.2 ps hold in every mode.
+- `hbm_tag_ctrl`: **SIGNOFF PASS** (28 items, the partition's sign-off among
+  them), +5.6 ps setup and +7.2 ps hold in every mode, port register skew
+  0.0398 ns on `clk`.
 - The project's own checks all passed on the new netlists: flat timing
   (+4.6 ps setup, +6.3 ps hold), IR at 1.25 times the power, four-state
   reset, memory BIST and scan shift.
 
-**The design at this commit is not signed off**, since no single run has
-signed off both levels. Commit 51e7cab lets the top's ECO move its own `clk`
-port registers onto leaves near the mean, as the partition's ECO does. That
-ECO stage, run by hand on a copy of the run's routed top, moved the four
-registers to +11.6 to +17.7 ps; on its database the top's sign-off passed
-clocks, slack, DRC and the other layout items, and failed only where its
-folder lacked the partition's sign-off (levels, and power and IR counted
-without the partitions), and the project's own checks passed on its netlist,
-flat timing with +4.6 ps setup and +6.3 ps hold, IR at 1.25 times the power
-with the partitions. A `make signoff`
-of this commit, which rebuilds both levels' ECOs, has not run. The rows are
-in `signoff/pending`, with the hand-off readback of the release run, which
-fails because the 18 SRAM instances' cells are empty in the GDS of both
-levels (the kit ships no layout for the SRAM macros); every LEF, Liberty
-view, SPEF and SDC reads back.
+`signoff run --release` has not been run on this layout. The hand-off views
+were read back (`make handoff-readback`) and fail on two findings, listed in
+`signoff/pending`: the 18 SRAM instances' cells are empty in the GDS of both
+levels (the kit ships no layout for the SRAM macros), and the partition's
+shift-mode SDC gives one OpenSTA warning per clock gate on reading (183 at
+each corner; see below). Every LEF, Liberty view and SPEF reads back.
 
 Known weaknesses, none of which fails a check:
 
 - The release run's shift-mode sign-off did not time the 36,504 registers
   behind the clock gates (its SDC held their test enables at 1, through which
   OpenSTA passes no clock); flat timing did, with +2.5 ps of hold. The SDCs of
-  this commit time them, and the run of 87d48cf signed them off in the
+  this commit time them, and the run of 7070e8b signed them off in the
   partition (+6.3 ps of hold in shift mode).
+- The shift mode holds the clock gates' test enables at 0 against
+  `test_mode`'s 1, on purpose, and OpenSTA warns of each such pin when it
+  reads the partition's SDC in shift mode (Warning 1521, 183 gates); it keeps
+  the constraint's value, so every register is clocked. An integrator reading
+  the hand-off SDC sees these warnings, and the hand-off readback counts them
+  as a failure. Removing them means other shift-mode constraints and a new
+  layout run.
 - Port register skew rests on heuristics that each stage applies on its own
   parasitics: the tree stage moves clock pins on placement estimates, and
   routing moves arrivals by tens of picoseconds (one chain end from -3 to
   +74 ps in the partition, four top registers to +57 and +79 ps). The ECO
-  moves the late ones back onto leaves near the mean; at the top this rests
-  on one trial ECO so far (51e7cab).
+  moves a register more than 40 ps from the mean onto a clock leaf within
+  20 ps of the mean and 20 um away; one with no such leaf stays where
+  routing put it.
 - Timing margins are thin: +5.5 ps setup and +6.3 ps hold in the partition,
   +5.6 ps and +7.2 ps at the top, +4.6 ps setup and +6.3 ps hold in flat
-  timing (run of 87d48cf); the top's worst slew is 0.3081 ns against 0.32 ns.
+  timing (run of 7070e8b); the top's worst slew is 0.3081 ns against 0.32 ns.
 - At the top, bit 21 of a statistics counter stuck at 0 survives the mutant
   runs: no bench run counts to 2^21 (29 of 30 caught, above the bar of 26).
 - The top's clock balance at global routing runs a second full global route in
@@ -91,7 +91,7 @@ Known weaknesses, none of which fails a check:
   instead.
 - The top's Liberty views give `clk` clock tree path arcs of about 0.3 ns that
   match the partition pins rather than the top's registers (mean 0.687 ns at
-  SS in the run of 87d48cf); the integration notes give the figure to balance against.
+  SS in the run of 7070e8b); the integration notes give the figure to balance against.
 - A BIST fail limit stops the run, but operations already in flight still
   report, so the count can pass the limit (a limit of 5 ended at 10 with a
   fault at every address from 0x80).
@@ -113,12 +113,12 @@ by one `make signoff` (`runs/make-signoff.rst`), and the release run repeated
 it from a clean checkout. After the release, the fault fixes were laid out by
 the runs of `runs/fault-fix-run.rst`, which also found and fixed a scan
 re-stitch that changed 40 registers' function and the port register skew
-misses of each level.
+misses of each level; the last of them, the run of 7070e8b, signed off both.
 
 ## Targets and results
 
-Every figure comes from the run of commit 87d48cf (`runs/fault-fix-run.rst`,
-"The run of 87d48cf"), with sign-off's figures in `runs/signoff.csv`, unless a
+Every figure comes from the run of commit 7070e8b (`runs/fault-fix-run.rst`,
+"The run of 7070e8b"), with sign-off's figures in `runs/signoff.csv`, unless a
 row names the release run of commit 814b5ba (`runs/release.rst`). Timing is
 sign-off's, on the routed and extracted layout, at SS 0.63 V 100 C for setup
 and FF for hold; SRAM arcs come from typical-only views and are estimates,
@@ -128,7 +128,7 @@ and so are the SRAM shares of power and drop.
 |---|---|---|---|
 | Core clock | 1.0 ns at SS, 0.63 V, 100 C | partition +5.5 ps in func and bist; top +5.6 ps | `signoff run` (slack) |
 | Hold | 10 ps uncertainty at FF | partition +6.3 ps, top +7.2 ps, in every mode, shift included, every register timed | `signoff run` (slack) |
-| Port register skew | 5% of the period from the mean clock arrival | partition 0.0385 ns at SS (0 of 449 port registers over 0.05 ns); top **0.0785 ns on `clk`, 4 of 232 over (miss)** | `signoff run` (clocks) |
+| Port register skew | 5% of the period from the mean clock arrival | partition 0.0385 ns at SS (0 of 449 port registers over 0.05 ns); top 0.0398 ns on `clk` (0 of 232 over) | `signoff run` (clocks) |
 | Clock pin slew | 60 ps at TT | partition 42.4 ps, top 33.1 ps | `signoff run` (clocks) |
 | Unloaded latency | at most 11 cycles | exactly 10, asserted for every op, port, partition and bank | bench `test=pipeline` |
 | Miss throughput | at least 1.99 requests a cycle | 2.0 | bench `test=workload` |
