@@ -658,6 +658,23 @@ and wire length differ from the run of 87d48cf in the last digit). The
 pictures of the top and its drop maps were drawn again from this run; the
 partition's came out identical.
 
+Release bars
+~~~~~~~~~~~~
+
+``signoff run --release`` then ran at both levels on this run's build, with
+folders of their own (``build/signoff-release/``), beside the CI script on a
+clean clone of 5aa1d5b (at the lowest priority; it passed, exit 0): the
+partition from 10:06 to 10:55 (``-j 4``), the top from 10:06 to 11:34
+(``-j 6``)::
+
+    SIGNOFF PASS tag_partition: 28 passed; not applicable: lock, frozen,
+    antenna, rebuilt, levels, faults
+    SIGNOFF PASS hbm_tag_ctrl: 29 passed; not applicable: lock, frozen,
+    antenna, rebuilt, faults
+
+Both reports carry ``"release": true``; the record check passed at each level
+(18 of 18 recorded figures against ``runs/signoff.csv``).
+
 Hand-off views read back
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

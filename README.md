@@ -52,7 +52,8 @@ their stamps). The RTL, constraints and flow at this commit are those of
   (+4.6 ps setup, +6.3 ps hold), IR at 1.25 times the power, four-state
   reset, memory BIST and scan shift.
 
-`signoff run --release` has not been run on this layout. The hand-off views
+`signoff run --release` then gave **SIGNOFF PASS** under the release bars
+at both levels on this run's build (28 and 29 items). The hand-off views
 were read back (`make handoff-readback`) and fail on two findings, listed in
 `signoff/pending`: the 18 SRAM instances' cells are empty in the GDS of both
 levels (the kit ships no layout for the SRAM macros), and the partition's
